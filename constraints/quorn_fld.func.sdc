@@ -27,6 +27,16 @@ set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk_core] -to [get_c
 set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_apb]
 
+# Each raw reset reaches the other domain only at a bridge half's reset
+# synchronizer (u_apb_front.u_sync_core, u_apb_back.u_sync_apb). Its input
+# delay counts from the mean clock arrival at its own domain's registers,
+# which -ignore_clock_latency does not drop, and that arrival is up to 4.2 ns
+# after the source edge at the top at slow, less than one core period. The
+# bound from the port is therefore two core periods: the reference edge, at
+# most one period late, and one period for the path.
+set_max_delay [expr {2 * 8.695}] -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk_apb]
+set_max_delay [expr {2 * 8.695}] -ignore_clock_latency -from [get_ports apb_rst_n] -to [get_clocks clk_core]
+
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk apb_clk}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]

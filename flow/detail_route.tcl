@@ -7,20 +7,9 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_flow_constraints
 
-# DETAILED ROUTE
-set route_args [list -droute_end_iter 64 -verbose 1]
-detailed_route -output_drc $build/reports/route_drc.rpt {*}$route_args
-
-# ANTENNAS
-# Each round reroutes only the nets that got a diode.
-set rounds 0
-while {[check_antennas -report_file $build/reports/route_antennas.txt] && $rounds < 3} {
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-  detailed_route -output_drc $build/reports/route_drc.rpt {*}$route_args
-  incr rounds
-}
-set antennas [ant::antenna_violation_count]
-set violations [drt::detailed_route_num_drvs]
+# DETAILED ROUTE AND ANTENNAS
+source $flow/routing.tcl
+lassign [route_with_antennas $build/reports/route_drc.rpt $build/reports/route_antennas.txt] violations antennas rounds
 
 global_connect
 check_placement -verbose

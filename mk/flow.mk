@@ -1,4 +1,4 @@
-## part-synth ... part-gds     partition flow stages (synth scan floorplan macros pins grid place cts groute route final gds)
+## part-synth ... part-gds     partition flow stages (synth scan floorplan macros pins grid place cts groute route eco final gds)
 ## part-abstract              partition LEF and timing views for the top, from the routed partition
 ## top-synth ... top-gds       top-level flow stages, on the partition's abstract
 ## layout                     both levels from the netlists to GDS
@@ -7,6 +7,18 @@
 ## part-route-image, top-route-image   picture of a routed level (build/flow/NAME/6_final.png)
 
 FLOW := build/flow
+
+# CONTENT SIGNATURES
+# A stage depends on the signatures of its scripts and sources, not on the
+# files themselves. A signature is rewritten only when the file's content
+# changes, so a new checkout or a touched file rebuilds nothing.
+SIG := build/sig
+S = $(patsubst %,$(SIG)/%.sha,$(1))
+.NOTINTERMEDIATE: $(SIG)/%.sha
+$(SIG)/%.sha: %
+	@mkdir -p $(dir $@)
+	@sha256sum $< > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 PART := fld_part
 TOP := quorn_fld
 
@@ -39,83 +51,88 @@ define yosys
 	@touch $(FLOW)/$(1)/1_synth.stamp
 endef
 
-FLOW_COMMON := flow/common.tcl
+FLOW_COMMON := $(SIG)/flow/common.tcl.sha
 
 # Every stage keeps its checkpoint.
 .PRECIOUS: $(FLOW)/%/1_synth.v $(FLOW)/%/1_synth.stamp $(FLOW)/%/2_1_scan.odb $(FLOW)/%/2_2_floorplan.odb $(FLOW)/%/2_3_macros.odb $(FLOW)/%/2_4_pins.odb \
   $(FLOW)/%/2_5_grid.odb $(FLOW)/%/3_1_global.odb $(FLOW)/%/3_2_stitch.odb $(FLOW)/%/3_place.odb \
-  $(FLOW)/%/4_cts.odb $(FLOW)/%/5_1_groute.odb $(FLOW)/%/5_2_route.odb $(FLOW)/%/6_final.odb
+  $(FLOW)/%/4_cts.odb $(FLOW)/%/5_1_groute.odb $(FLOW)/%/5_2_route.odb $(FLOW)/%/5_3_eco.odb $(FLOW)/%/6_final.odb
 
 # SYNTHESIS
 # A netlist that comes out the same keeps its date, so that a change of the
 # design description or of unrelated RTL rebuilds no later stage.
 $(FLOW)/%/1_synth.v: $(FLOW)/%/1_synth.stamp ;
 
-$(FLOW)/$(PART)/1_synth.stamp: designs/$(PART).json $(call design_files,$(PART)) flow/synth.tcl flow/abc.script
+$(FLOW)/$(PART)/1_synth.stamp: $(SIG)/designs/$(PART).json.sha $(call S,$(call design_files,$(PART))) $(SIG)/flow/synth.tcl.sha $(SIG)/flow/abc.script.sha
 	$(call yosys,$(PART),)
 
-$(FLOW)/$(TOP)/1_synth.stamp: designs/$(TOP).json $(call design_files,$(TOP)) flow/synth.tcl flow/abc.script
+$(FLOW)/$(TOP)/1_synth.stamp: $(SIG)/designs/$(TOP).json.sha $(call S,$(call design_files,$(TOP))) $(SIG)/flow/synth.tcl.sha $(SIG)/flow/abc.script.sha
 	$(call yosys,$(TOP),$(PART))
 
 # SCAN, FLOORPLAN, MACROS, PINS AND GRID
-$(FLOW)/%/2_1_scan.odb: $(FLOW)/%/1_synth.v flow/scan.tcl flow/%/config.tcl $(FLOW_COMMON)
+$(FLOW)/%/2_1_scan.odb: $(FLOW)/%/1_synth.v $(SIG)/flow/scan.tcl.sha $(SIG)/flow/%/config.tcl.sha $(FLOW_COMMON)
 	$(call openroad,$*,flow/scan.tcl,scan)
 
-$(FLOW)/%/2_2_floorplan.odb: $(FLOW)/%/2_1_scan.odb flow/floorplan.tcl flow/%/config.tcl $(FLOW_COMMON)
+$(FLOW)/%/2_2_floorplan.odb: $(FLOW)/%/2_1_scan.odb $(SIG)/flow/floorplan.tcl.sha $(SIG)/flow/%/config.tcl.sha $(FLOW_COMMON)
 	$(call openroad,$*,flow/floorplan.tcl,floorplan)
 
-$(FLOW)/%/2_3_macros.odb: $(FLOW)/%/2_2_floorplan.odb flow/%/macros.tcl flow/%/config.tcl $(FLOW_COMMON)
+$(FLOW)/%/2_3_macros.odb: $(FLOW)/%/2_2_floorplan.odb $(SIG)/flow/%/macros.tcl.sha $(SIG)/flow/%/config.tcl.sha $(FLOW_COMMON)
 	$(call openroad,$*,flow/$*/macros.tcl,macros)
 
-$(FLOW)/%/2_4_pins.odb: $(FLOW)/%/2_3_macros.odb flow/%/pins.tcl flow/%/config.tcl $(FLOW_COMMON)
+$(FLOW)/%/2_4_pins.odb: $(FLOW)/%/2_3_macros.odb $(SIG)/flow/%/pins.tcl.sha $(SIG)/flow/%/config.tcl.sha $(FLOW_COMMON)
 	$(call openroad,$*,flow/$*/pins.tcl,pins)
 
-$(FLOW)/%/2_5_grid.odb: $(FLOW)/%/2_4_pins.odb flow/%/grid.tcl flow/%/config.tcl $(FLOW_COMMON)
+$(FLOW)/%/2_5_grid.odb: $(FLOW)/%/2_4_pins.odb $(SIG)/flow/%/grid.tcl.sha $(SIG)/flow/%/config.tcl.sha $(FLOW_COMMON)
 	$(call openroad,$*,flow/$*/grid.tcl,grid)
 
 # PLACEMENT
-$(FLOW)/%/3_1_global.odb: $(FLOW)/%/2_5_grid.odb flow/global_place.tcl constraints/%.func.sdc flow/%/config.tcl $(FLOW_COMMON)
+$(FLOW)/%/3_1_global.odb: $(FLOW)/%/2_5_grid.odb $(SIG)/flow/global_place.tcl.sha $(SIG)/constraints/%.func.sdc.sha $(SIG)/flow/%/config.tcl.sha $(FLOW_COMMON)
 	$(call openroad,$*,flow/global_place.tcl,global_place)
 
-$(FLOW)/%/3_2_stitch.odb: $(FLOW)/%/3_1_global.odb flow/stitch.tcl flow/%/config.tcl $(FLOW_COMMON)
+$(FLOW)/%/3_2_stitch.odb: $(FLOW)/%/3_1_global.odb $(SIG)/flow/stitch.tcl.sha $(SIG)/flow/%/config.tcl.sha $(FLOW_COMMON)
 	$(call openroad,$*,flow/stitch.tcl,stitch)
 
-$(FLOW)/%/3_place.odb: $(FLOW)/%/3_2_stitch.odb flow/repair.tcl constraints/%.func.sdc flow/%/config.tcl $(FLOW_COMMON)
+$(FLOW)/%/3_place.odb: $(FLOW)/%/3_2_stitch.odb $(SIG)/flow/repair.tcl.sha $(SIG)/constraints/%.func.sdc.sha $(SIG)/flow/%/config.tcl.sha $(FLOW_COMMON)
 	$(call openroad,$*,flow/repair.tcl,repair)
 
 # CLOCK TREE
-$(FLOW)/%/4_cts.odb: $(FLOW)/%/3_place.odb flow/cts.tcl constraints/%.func.sdc flow/%/config.tcl $(FLOW_COMMON)
+$(FLOW)/%/4_cts.odb: $(FLOW)/%/3_place.odb $(SIG)/flow/cts.tcl.sha $(SIG)/constraints/%.func.sdc.sha $(SIG)/flow/%/config.tcl.sha $(FLOW_COMMON)
 	$(call openroad,$*,flow/cts.tcl,cts)
 
 # ROUTING
-$(FLOW)/%/5_1_groute.odb: $(FLOW)/%/4_cts.odb flow/global_route.tcl constraints/%.func.sdc flow/%/config.tcl $(FLOW_COMMON)
+$(FLOW)/%/5_1_groute.odb: $(FLOW)/%/4_cts.odb $(SIG)/flow/global_route.tcl.sha $(SIG)/constraints/%.func.sdc.sha $(SIG)/flow/%/config.tcl.sha $(FLOW_COMMON)
 	$(call openroad,$*,flow/global_route.tcl,global_route,QT_QPA_PLATFORM=offscreen,-gui)
 	python3 scripts/congestion_image.py $(FLOW)/$*/reports/congestion.csv $(FLOW)/$*/5_1_congestion.png 1800
 
-$(FLOW)/%/5_2_route.odb: $(FLOW)/%/5_1_groute.odb flow/detail_route.tcl flow/%/config.tcl $(FLOW_COMMON)
+$(FLOW)/%/5_2_route.odb: $(FLOW)/%/5_1_groute.odb $(SIG)/flow/detail_route.tcl.sha $(SIG)/flow/routing.tcl.sha $(SIG)/flow/%/config.tcl.sha $(FLOW_COMMON)
 	$(call openroad,$*,flow/detail_route.tcl,detail_route)
+
+# ECO
+# The last misses are repaired on the routed database, on its extracted wires.
+$(FLOW)/%/5_3_eco.odb: $(FLOW)/%/5_2_route.odb $(SIG)/flow/eco.tcl.sha $(SIG)/flow/routing.tcl.sha $(SIG)/constraints/%.func.sdc.sha $(SIG)/flow/%/config.tcl.sha $(FLOW_COMMON)
+	$(call openroad,$*,flow/eco.tcl,eco)
 
 # FILL, FINAL REPORTS AND GDS
 # Timing is reported in a session a corner, on extracted wires.
-$(FLOW)/%/6_final.odb: $(FLOW)/%/5_2_route.odb flow/final.tcl flow/%/config.tcl $(FLOW_COMMON)
+$(FLOW)/%/6_final.odb: $(FLOW)/%/5_3_eco.odb $(SIG)/flow/final.tcl.sha $(SIG)/flow/%/config.tcl.sha $(FLOW_COMMON)
 	$(call openroad,$*,flow/final.tcl,final)
 
-$(FLOW)/%/reports/final_slow.txt: $(FLOW)/%/6_final.odb flow/final_report.tcl constraints/%.func.sdc $(FLOW_COMMON)
+$(FLOW)/%/reports/final_slow.txt: $(FLOW)/%/6_final.odb $(SIG)/flow/final_report.tcl.sha $(SIG)/constraints/%.func.sdc.sha $(FLOW_COMMON)
 	$(call openroad,$*,flow/final_report.tcl,final_report_slow,CORNER=slow)
 
-$(FLOW)/%/reports/final_fast.txt: $(FLOW)/%/6_final.odb flow/final_report.tcl constraints/%.func.sdc $(FLOW_COMMON)
+$(FLOW)/%/reports/final_fast.txt: $(FLOW)/%/6_final.odb $(SIG)/flow/final_report.tcl.sha $(SIG)/constraints/%.func.sdc.sha $(FLOW_COMMON)
 	$(call openroad,$*,flow/final_report.tcl,final_report_fast,CORNER=fast)
 
 KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
 KLAYOUT_TECH := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
 
-$(FLOW)/$(PART)/6_final.gds: $(FLOW)/$(PART)/6_final.odb flow/gds.py
+$(FLOW)/$(PART)/6_final.gds: $(FLOW)/$(PART)/6_final.odb $(SIG)/flow/gds.py.sha
 	@echo "$(PART): gds"
 	@klayout -zz -r flow/gds.py -rd design=$(PART) -rd source=$(FLOW)/$(PART)/6_final.def -rd tech=$(KLAYOUT_TECH) \
 	  -rd lefs=$(KIT_LEFS) -rd gds=$(KIT_GDS) -rd blocks= -rd out=$@ > $(FLOW)/$(PART)/logs/gds.log 2>&1 \
 	  || { tail -n 20 $(FLOW)/$(PART)/logs/gds.log; rm -f $@; exit 1; }
 
-$(FLOW)/$(TOP)/6_final.gds: $(FLOW)/$(TOP)/6_final.odb $(FLOW)/$(PART)/6_final.gds flow/gds.py
+$(FLOW)/$(TOP)/6_final.gds: $(FLOW)/$(TOP)/6_final.odb $(FLOW)/$(PART)/6_final.gds $(SIG)/flow/gds.py.sha
 	@echo "$(TOP): gds"
 	@klayout -zz -r flow/gds.py -rd design=$(TOP) -rd source=$(FLOW)/$(TOP)/6_final.def -rd tech=$(KLAYOUT_TECH) \
 	  -rd lefs=$(KIT_LEFS),$(abspath $(FLOW)/$(PART)/$(PART).lef) -rd gds=$(KIT_GDS) -rd blocks=$(FLOW)/$(PART)/6_final.gds \
@@ -129,10 +146,10 @@ $(FLOW)/$(TOP)/6_final.gds: $(FLOW)/$(TOP)/6_final.odb $(FLOW)/$(PART)/6_final.g
 PART_ABSTRACT ?= 6_final
 PART_VIEWS := $(foreach corner,slow typ fast,$(FLOW)/$(PART)/$(PART)_$(corner).lib)
 
-$(FLOW)/$(PART)/$(PART).lef: $(FLOW)/$(PART)/$(PART_ABSTRACT).odb flow/abstract_lef.tcl $(FLOW_COMMON)
+$(FLOW)/$(PART)/$(PART).lef: $(FLOW)/$(PART)/$(PART_ABSTRACT).odb $(SIG)/flow/abstract_lef.tcl.sha $(FLOW_COMMON)
 	$(call openroad,$(PART),flow/abstract_lef.tcl,abstract_lef,ABSTRACT_STAGE=$(PART_ABSTRACT))
 
-$(FLOW)/$(PART)/$(PART)_%.lib: $(FLOW)/$(PART)/$(PART_ABSTRACT).odb flow/timing_view.tcl constraints/$(PART).func.sdc $(FLOW_COMMON)
+$(FLOW)/$(PART)/$(PART)_%.lib: $(FLOW)/$(PART)/$(PART_ABSTRACT).odb $(SIG)/flow/timing_view.tcl.sha $(SIG)/constraints/$(PART).func.sdc.sha $(FLOW_COMMON)
 	$(call openroad,$(PART),flow/timing_view.tcl,timing_view_$*,CORNER=$* ABSTRACT_STAGE=$(PART_ABSTRACT))
 
 $(FLOW)/$(TOP)/2_1_scan.odb: $(FLOW)/$(PART)/$(PART).lef
@@ -146,7 +163,7 @@ CHECK_TOP_ODB ?= $(FLOW)/$(TOP)/3_place.odb
 FLOORPLAN_AREAS := $(FLOW)/$(PART)/2_2_floorplan.odb $(FLOW)/$(TOP)/2_2_floorplan.odb
 
 # TARGETS
-.PHONY: part-synth part-scan part-floorplan part-macros part-pins part-grid part-place part-cts part-groute part-route part-final part-gds part-abstract
+.PHONY: part-synth part-scan part-floorplan part-macros part-pins part-grid part-place part-cts part-groute part-route part-eco part-final part-gds part-abstract
 part-synth: $(FLOW)/$(PART)/1_synth.v
 part-scan: $(FLOW)/$(PART)/2_1_scan.odb
 part-floorplan: $(FLOW)/$(PART)/2_2_floorplan.odb
@@ -157,11 +174,12 @@ part-place: $(FLOW)/$(PART)/3_place.odb
 part-cts: $(FLOW)/$(PART)/4_cts.odb
 part-groute: $(FLOW)/$(PART)/5_1_groute.odb
 part-route: $(FLOW)/$(PART)/5_2_route.odb
+part-eco: $(FLOW)/$(PART)/5_3_eco.odb
 part-final: $(FLOW)/$(PART)/6_final.odb $(FLOW)/$(PART)/reports/final_slow.txt $(FLOW)/$(PART)/reports/final_fast.txt
 part-gds: $(FLOW)/$(PART)/6_final.gds
 part-abstract: $(FLOW)/$(PART)/$(PART).lef $(PART_VIEWS)
 
-.PHONY: top-synth top-scan top-floorplan top-macros top-pins top-grid top-place top-cts top-groute top-route top-final top-gds
+.PHONY: top-synth top-scan top-floorplan top-macros top-pins top-grid top-place top-cts top-groute top-route top-eco top-final top-gds
 top-synth: $(FLOW)/$(TOP)/1_synth.v
 top-scan: $(FLOW)/$(TOP)/2_1_scan.odb
 top-floorplan: $(FLOW)/$(TOP)/2_2_floorplan.odb
@@ -172,6 +190,7 @@ top-place: $(FLOW)/$(TOP)/3_place.odb
 top-cts: $(FLOW)/$(TOP)/4_cts.odb
 top-groute: $(FLOW)/$(TOP)/5_1_groute.odb
 top-route: $(FLOW)/$(TOP)/5_2_route.odb
+top-eco: $(FLOW)/$(TOP)/5_3_eco.odb
 top-final: $(FLOW)/$(TOP)/6_final.odb $(FLOW)/$(TOP)/reports/final_slow.txt $(FLOW)/$(TOP)/reports/final_fast.txt
 top-gds: $(FLOW)/$(TOP)/6_final.gds
 
@@ -188,19 +207,19 @@ check-floorplan-top: $(CHECK_TOP_ODB) $(FLOORPLAN_AREAS)
 # LAYOUT PICTURES
 KIT_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 
-$(FLOW)/%/3_place.def: $(FLOW)/%/3_place.odb flow/write_def.tcl
+$(FLOW)/%/3_place.def: $(FLOW)/%/3_place.odb $(SIG)/flow/write_def.tcl.sha
 	$(call openroad,$*,flow/write_def.tcl,write_def)
 
-$(FLOW)/$(PART)/3_place.png: $(FLOW)/$(PART)/3_place.def scripts/layout_image.py
+$(FLOW)/$(PART)/3_place.png: $(FLOW)/$(PART)/3_place.def $(SIG)/scripts/layout_image.py.sha
 	klayout -zz -r scripts/layout_image.py -rd source=$< -rd lefs=$(KIT_LEFS) -rd out=$@ -rd width=2400 -rd height=600
 
-$(FLOW)/$(TOP)/3_place.png: $(FLOW)/$(TOP)/3_place.def $(FLOW)/$(PART)/$(PART).lef scripts/layout_image.py
+$(FLOW)/$(TOP)/3_place.png: $(FLOW)/$(TOP)/3_place.def $(FLOW)/$(PART)/$(PART).lef $(SIG)/scripts/layout_image.py.sha
 	klayout -zz -r scripts/layout_image.py -rd source=$< -rd lefs=$(KIT_LEFS),$(abspath $(FLOW)/$(PART)/$(PART).lef) -rd out=$@ -rd width=1800 -rd height=1200
 
-$(FLOW)/$(PART)/6_final.png: $(FLOW)/$(PART)/6_final.odb scripts/layout_image.py
+$(FLOW)/$(PART)/6_final.png: $(FLOW)/$(PART)/6_final.odb $(SIG)/scripts/layout_image.py.sha
 	klayout -zz -r scripts/layout_image.py -rd source=$(FLOW)/$(PART)/6_final.def -rd lefs=$(KIT_LEFS) -rd out=$@ -rd width=2400 -rd height=660 -rd routed=1
 
-$(FLOW)/$(TOP)/6_final.png: $(FLOW)/$(TOP)/6_final.odb $(FLOW)/$(PART)/$(PART).lef scripts/layout_image.py
+$(FLOW)/$(TOP)/6_final.png: $(FLOW)/$(TOP)/6_final.odb $(FLOW)/$(PART)/$(PART).lef $(SIG)/scripts/layout_image.py.sha
 	klayout -zz -r scripts/layout_image.py -rd source=$(FLOW)/$(TOP)/6_final.def -rd lefs=$(KIT_LEFS),$(abspath $(FLOW)/$(PART)/$(PART).lef) -rd out=$@ -rd width=1600 -rd height=1200 -rd routed=1
 
 .PHONY: part-image top-image part-route-image top-route-image

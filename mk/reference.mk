@@ -33,18 +33,19 @@ REFERENCE_FILES = $(shell python3 -c 'import json, sys; print(" ".join(f.replace
 reference: $(REFERENCE_NETLIST) $(foreach corner,$(REFERENCE_CORNERS),$(REFERENCE_DIR)/sta.$(corner).txt)
 	@grep -H '_wns\|_tns' $(REFERENCE_DIR)/sta.*.txt
 
-$(REFERENCE_SYNTH_NETLIST): $(REFERENCE_DESIGN) $(wildcard rtl/*.v rtl/sky130/*.v) flow/reference/synth.tcl mk/reference.mk
+# Rebuilt when a source's content changes (signatures, in mk/flow.mk).
+$(REFERENCE_SYNTH_NETLIST): $(call S,$(REFERENCE_DESIGN) $(wildcard rtl/*.v rtl/sky130/*.v) flow/reference/synth.tcl mk/reference.mk)
 	mkdir -p $(REFERENCE_DIR)
 	$(REFERENCE_ENV) REFERENCE_FILES="$(REFERENCE_FILES)" REFERENCE_PERIOD_PS=10000 \
 	REFERENCE_CELL_LIB=$(SKY130_HD)/lib/sky130_fd_sc_hd__$(REFERENCE_SYNTH_CORNER).lib \
 	yosys -c flow/reference/synth.tcl > $(REFERENCE_DIR)/synth.log 2>&1 || { tail -20 $(REFERENCE_DIR)/synth.log; exit 1; }
 
-$(REFERENCE_NETLIST): $(REFERENCE_SYNTH_NETLIST) $(REFERENCE_SDC) flow/reference/buffer.tcl
+$(REFERENCE_NETLIST): $(REFERENCE_SYNTH_NETLIST) $(call S,$(REFERENCE_SDC) flow/reference/buffer.tcl)
 	$(REFERENCE_ENV) REFERENCE_CELL_LIB=$(SKY130_HD)/lib/sky130_fd_sc_hd__$(REFERENCE_SYNTH_CORNER).lib \
 	openroad -no_splash -threads $(REFERENCE_THREADS) -exit flow/reference/buffer.tcl > $(REFERENCE_DIR)/buffer.log 2>&1 \
 	  || { tail -20 $(REFERENCE_DIR)/buffer.log; exit 1; }
 
-$(REFERENCE_DIR)/sta.%.txt: $(REFERENCE_NETLIST) $(REFERENCE_SDC) flow/reference/sta.tcl
+$(REFERENCE_DIR)/sta.%.txt: $(REFERENCE_NETLIST) $(call S,$(REFERENCE_SDC) flow/reference/sta.tcl)
 	$(REFERENCE_ENV) REFERENCE_CELL_LIB=$(SKY130_HD)/lib/sky130_fd_sc_hd__$*.lib REFERENCE_STA_REPORT=$@.part \
 	sta -no_splash -exit flow/reference/sta.tcl > $(REFERENCE_DIR)/sta.$*.log 2>&1 || { tail -20 $(REFERENCE_DIR)/sta.$*.log; exit 1; }
 	mv $@.part $@

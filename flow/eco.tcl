@@ -1,0 +1,214 @@
+source $::env(FLOW_DIR)/common.tcl
+
+# ECO ON THE ROUTED DATABASE
+# Repairs what the routed layout still misses on its extracted wires: slew and
+# capacitance, setup, hold, clock pins with a slow edge and input ports with no
+# buffer. Unchanged cells stay where they are; only new and resized cells are
+# legalized, and only the nets whose pins changed or moved are routed again.
+set corners {slow fast}
+if {![info exists eco_setup_margin]} { set eco_setup_margin 0.05 }
+read_stage 5_2_route.odb $corners
+set_layers
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_flow_constraints
+set_dont_use $dont_use
+set direct [direct_nets]
+if {[llength $direct]} { set_dont_touch $direct }
+
+# The route stage's extraction, at nominal RC, serves both corners. The
+# margins below cover the difference from sign-off's extraction (about 11%
+# more capacitance on the partition).
+foreach corner $corners { read_spef -corner $corner $build/5_2_route.spef }
+report_stage eco_before $corners
+
+# SNAPSHOT
+# Each instance's master and origin, and each signal net's pins.
+proc snapshot_insts {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getOrigin]]
+  }
+  return $state
+}
+proc snapshot_nets {} {
+  set state [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+    dict set state [$net getName] [lsort $pins]
+  }
+  return $state
+}
+set insts_before [snapshot_insts]
+set nets_before [snapshot_nets]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+}
+
+global_route -start_incremental
+
+# INPUT PORTS
+# Every data input port meets a buffer first. Ports that drive only buffers,
+# delay cells, blocks and antenna diodes, clock ports, ports held by case
+# analysis and direct nets are left as they are.
+set clock_sources {}
+foreach clock [all_clocks] { foreach source [get_property $clock sources] { lappend clock_sources [get_full_name $source] } }
+set direct_names [lmap net $direct { get_full_name $net }]
+sta::find_logic_constants
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] in $clock_sources || [$net getName] in $direct_names} continue
+  if {[sta::pin_case_logic_value [sta::find_pin [$bterm getName]]] in {0 1}} continue
+  set unbuffered 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match sg13g2_buf_* [$master getName]] || [string match sg13g2_dlygate* [$master getName]]
+        || [$master getName] eq "sg13g2_antennanp"} continue
+    set unbuffered 1
+  }
+  if {!$unbuffered} continue
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
+  set name [string map {[ _ ] _} [$bterm getName]]
+  insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$net getName]] -location [list $x $y] \
+    -buffer_name eco_input_$name -net_name eco_input_$name
+  incr port_buffers
+  puts "eco: buffer on input port [$bterm getName]"
+}
+
+# CLOCK PINS WITH A SLOW EDGE
+# A clock pin whose edge at the slow corner is over 0.25 ns gets a clock
+# buffer beside it; sign-off allows 150 ps at the typical corner.
+set slow_sinks [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= 0.25} continue
+  set net [get_full_name [get_nets -of_objects $pin]]
+  dict lappend slow_sinks $net $pin
+}
+set clock_buffers 0
+dict for {net pins} $slow_sinks {
+  set xs {}; set ys {}
+  foreach pin $pins {
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net] -load_pins $pins -location [list $x $y] \
+    -buffer_name eco_clock_$clock_buffers -net_name eco_clock_$clock_buffers
+  incr clock_buffers
+  puts "eco: clock buffer on $net for [llength $pins] pins"
+}
+
+# REPAIR
+# Slew and capacitance to limits with a margin, then setup, then hold.
+repair_design -slew_margin 15 -cap_margin 25
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
+set rounds 0
+while {$rounds < 3 && ([corner_slack slow min] < 0.03 || [corner_slack fast min] < 0.03)} {
+  repair_timing -hold -hold_margin 0.03 -setup_margin 0.02 -skip_buffer_removal
+  incr rounds
+}
+
+# Hold repair can leave a few endpoints in each round (RSZ-0064). Each one
+# left, with a setup slack of at least 1 ns, gets a delay cell in front of it,
+# or in front of its port buffer.
+set delay_cells 0
+foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+  set pin [get_property $path endpoint]
+  # At an output port the delay cell goes in front of the buffer that drives it.
+  if {[$pin is_top_level_port]} {
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    if {$driver eq "" || ![string match sg13g2_buf_* [get_property [get_cells -of_objects $driver] ref_name]]} continue
+    set pin [get_pins [get_full_name [get_cells -of_objects $driver]]/A]
+  }
+  set setup [get_property $pin slack_max]
+  if {$setup eq "" || $setup < 1.0} continue
+  if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL"} continue
+  set inst [$iterm getInst]
+  set box [$inst getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+    -buffer_name eco_hold_$delay_cells -net_name eco_hold_$delay_cells
+  incr delay_cells
+  puts "eco: delay cell before [get_full_name $pin], hold [get_property $path slack], setup $setup"
+}
+
+# LEGALIZATION
+# Unchanged cells stay locked, so only new and resized cells move.
+set changed_insts 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $insts_before $name] || [lindex [dict get $insts_before $name] 0] ne [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    incr changed_insts
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+check_placement -verbose
+
+# NETS TO ROUTE AGAIN
+# Every net whose pins changed, or one of whose cells moved or changed master,
+# loses its wires and is routed again.
+set insts_after [snapshot_insts]
+set moved {}
+dict for {name state} $insts_after {
+  if {![dict exists $insts_before $name] || [dict get $insts_before $name] ne $state} { dict set moved $name 1 }
+}
+set nets_after [snapshot_nets]
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [dict get $nets_after $name]}]
+  if {!$touched} {
+    foreach iterm [$net getITerms] { if {[dict exists $moved [[$iterm getInst] getName]]} { set touched 1; break } }
+  }
+  if {$touched && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "eco: $port_buffers port buffers, $clock_buffers clock buffers, $delay_cells delay cells, $changed_insts new or resized cells, [dict size $moved] moved or changed, $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+
+# DETAILED ROUTE AND ANTENNAS
+source $flow/routing.tcl
+lassign [route_with_antennas $build/reports/eco_drc.rpt $build/reports/eco_antennas.txt] violations antennas rounds
+
+check_constraints
+global_connect
+check_placement -verbose
+write_stage 5_3_eco.odb
+
+# REPORTS
+# Extraction at nominal RC, read back for each corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_3_eco.spef
+foreach corner $corners { read_spef -corner $corner $build/5_3_eco.spef }
+report_stage eco $corners
+set file [open $build/reports/eco.txt a]
+puts $file "port_buffers $port_buffers"
+puts $file "clock_buffers $clock_buffers"
+puts $file "hold_delay_cells $delay_cells"
+puts $file "changed_cells $changed_insts"
+puts $file "rerouted_nets $rerouted"
+puts $file "router_violations $violations"
+puts $file "antenna_violations $antennas"
+close $file
+puts "eco: $violations router violations, $antennas antenna violations after $rounds repair rounds"
+if {$violations > 0} { utl::error FLW 80 "the ECO route left $violations router violations" }
