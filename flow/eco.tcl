@@ -19,7 +19,11 @@ if {[llength $direct]} { set_dont_touch $direct }
 
 # The route stage's extraction, at nominal RC, serves both corners. The
 # margins below cover the difference from sign-off's extraction (about 11%
-# more capacitance on the partition).
+# more capacitance on the partition). The placement estimate is made first,
+# so that the nets that repair creates or changes are estimated from their
+# pins' places: without it they had no wire at all, and repair drove a
+# memory's read data over 0.06 pF with the smallest buffer (-0.12 ns).
+estimate_parasitics -placement
 foreach corner $corners { read_spef -corner $corner $build/5_2_route.spef }
 report_stage eco_before $corners
 
