@@ -81,7 +81,7 @@ foreach bterm [$block getBTerms] {
   set y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
   set name [string map {[ _ ] _} [$bterm getName]]
   insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$net getName]] -location [list $x $y] \
-    -buffer_name eco_input_$name -net_name eco_input_$name
+    -buffer_name eco_input_buf_$name -net_name eco_input_net_$name
   incr port_buffers
   puts "eco: buffer on input port [$bterm getName]"
 }
@@ -108,10 +108,14 @@ dict for {net pins} $slow_sinks {
   set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
   set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
   insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net] -load_pins $pins -location [list $x $y] \
-    -buffer_name eco_clock_$clock_buffers -net_name eco_clock_$clock_buffers
+    -buffer_name eco_clock_buf_$clock_buffers -net_name eco_clock_net_$clock_buffers
   incr clock_buffers
   puts "eco: clock buffer on $net for [llength $pins] pins"
 }
+
+# Buffers and their nets take different names, since insert_buffer appends
+# the same number to both and a netlist can't hold a cell and a net of one
+# name.
 
 # REPAIR
 # Slew and capacitance to limits with a margin, then setup, then hold.
@@ -143,7 +147,7 @@ foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_
   set dbu [$block getDbUnitsPerMicron]
   insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $pin] -load_pins [list $pin] \
     -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
-    -buffer_name eco_hold_$delay_cells -net_name eco_hold_$delay_cells
+    -buffer_name eco_hold_buf_$delay_cells -net_name eco_hold_net_$delay_cells
   incr delay_cells
   puts "eco: delay cell before [get_full_name $pin], hold [get_property $path slack], setup $setup"
 }
