@@ -87,12 +87,13 @@ foreach bterm [$block getBTerms] {
 }
 
 # CLOCK PINS WITH A SLOW EDGE
-# A clock pin whose edge at the slow corner is over 0.25 ns gets a clock
-# buffer beside it; sign-off allows 150 ps at the typical corner.
+# A clock pin whose edge at the slow corner is over 0.16 ns gets a clock
+# buffer beside it. Sign-off allows 150 ps at the typical corner, where edges
+# are no slower than at slow; the tree's leaves are at 0.03 to 0.05 ns.
 set slow_sinks [dict create]
 foreach pin [get_pins -hierarchical */CLK] {
   set slew [get_property $pin slew_max]
-  if {$slew eq "" || $slew <= 0.25} continue
+  if {$slew eq "" || $slew <= 0.16} continue
   set net [get_full_name [get_nets -of_objects $pin]]
   dict lappend slow_sinks $net $pin
 }
