@@ -1,10 +1,9 @@
 Quorn-FLD design review
 =======================
 
-The plan was reviewed against the requirements by engineers who had no part in it. They worked concrete cases
-through the plan and recomputed its budgets. A second reading of the plan added rows 15 to 18, and row 19 came
-from the first synthesis. Each row gives
-the failing case, its severity, the fix now in the design and the test or run that covers it.
+Each row is a fault found in the plan by working concrete cases through it against the requirements and by
+recomputing its budgets. Rows 15 to 18 came from a second pass over the plan, and row 19 from the first synthesis.
+Each row gives the failing case, its severity, the fix now in the design and the test or run that exercises it.
 
 .. list-table::
    :header-rows: 1
@@ -14,7 +13,7 @@ the failing case, its severity, the fix now in the design and the test or run th
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
    * - 1
      - Ten samples into bin 37: operation m reads port B at the edge at which operation m−3 writes the same word on
        port A, and the macro returns undefined data.
@@ -27,7 +26,7 @@ the failing case, its severity, the fix now in the design and the test or run th
        predictor push five seeds into a two-entry queue.
      - serious
      - Sample ports run straight to each partition's skid buffer, and seeds use two credits per partition.
-     - bench runs ``test=backpressure`` and ``test=stall`` (every sample counted through stalls)
+     - bench run ``test=backpressure``, with and without ``case=stall`` (every sample counted through stalls)
    * - 3
      - A core reset after an odd number of APB accesses leaves the toggles unequal, so the core replays the last
        write.

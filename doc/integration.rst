@@ -49,6 +49,8 @@ the APB domain. Memories are not tested by scan, and their BIST ports are tied i
 Hand-off views
 --------------
 
-``make layout`` builds each level to its GDS and final netlist under build/flow/, and ``make part-abstract`` writes
-the partition's LEF and its Liberty view for each corner. The SDC of each level and mode is in constraints/. A
-target that collects these views with the SPEF of each level into one hand-off folder is not written yet.
+``make layout`` builds each level to its GDS and final netlist under build/flow/, and ``make part-abstract`` and
+``make top-abstract`` write each level's LEF and its Liberty view for each corner, each corner in a session of its
+own. ``make handoff`` collects into build/handoff/ the GDS of both levels (the top's holds the partitions' and the
+macros'), their LEF, Liberty per corner, final netlist and SPEF per corner (nominal extraction of the flow, about
+11% under the sign-off extraction), and the SDC of each level and mode.

@@ -195,7 +195,7 @@ timed in functional mode only, on the flat synthesized netlist with ideal clocks
    * - samples, west (``smp_*`` in, ``smp_ready`` out)
      - 4.03 ns
      - 3.5 ns
-     - 40% of the core period on both parts.
+     - About 40% of the core period on both parts: the SG13G2 budget scaled to the 10 ns period (3.5 x 10 / 8.695).
    * - profiles, east (``prof_*`` out, ``prof_ready`` in)
      - 5.0 ns
      - 4.35 ns

@@ -4,7 +4,7 @@ Quorn-FLD design specification
 Quorn-FLD is the single-pulse polarimetric folder of the pulsar timing back end. It sits behind the channelizer and
 the coherent dedisperser, takes four channel groups of dual-polarization voltage samples, and folds them into pulse
 profiles of Stokes I, Q, U and V in 512 phase bins. This is its port from sky130 to IHP SG13G2 at 115 MHz. The
-function is that of the shipping sky130 part, and the interface specification gives every port, register and frame.
+function is that of the sky130 design, and the interface specification gives every port, register and frame.
 
 The block has four identical hardened partitions (``fld_part``, instances ``u_part0`` to ``u_part3`` from north to
 south) and a top level (``quorn_fld``) with the APB bridge, register file, phase predictor, merger, framer and the
@@ -251,14 +251,23 @@ Port delays count from the mean clock arrival at the registers, so the insertion
 from the port budgets. The port registers must instead stay within 300 ps (500 ps with macros) of that mean, and are
 not moved to short unbalanced branches.
 
+The partition's ports have budgets of their own, which its sign-off configuration holds and its SDC applies, each
+counted from the partition's mean clock arrival. The sample ports, which the top runs straight from the die's west
+edge to the partition's, get 4.0 ns in and out, and the top's 3.5 ns at the die edge leaves 0.5 ns for that wire.
+At the fast corner the top clocks the partition about 0.4 ns after its own registers, so the sample inputs carry a
+minimum input delay of −0.5 ns and the partition takes that hold margin. The spine ports (seed, configuration, drain
+and status) get 4.35 ns, half the core period, and the reset and test ports 6.5 ns. In scan shift the spine ports
+get 20 ns and the others 12.5 ns.
+
 Size
 ----
 
 The estimates are 17,500 cells per partition and 10,000 at the top, with ``CHANS`` = 16. The channel table moves the
-partition count most, and ``CHANS`` may lie between 8 and 24. The first synthesis gave 18,626 cells for the partition
-and 18,334 for the top, buffers excluded. ``CHANS`` = 16 is the value within 8 to 24 that comes nearest the
-partition estimate. The top is over its estimate because of the framer's output FIFO, the merger's average lanes and
-the register file's staging and counter registers (run record 001 has the count per unit).
+partition count most, and ``CHANS`` may lie between 8 and 24. At synthesis the partition has 17,554 cells at
+``CHANS`` = 8, 18,664 at 16 and 19,643 at 24, buffers excluded, so ``CHANS`` = 8 is the value within 8 to 24 that
+comes nearest the partition estimate, and the design uses it. The top has 13,104 cells. It is over its estimate
+because of the framer's output FIFO, the merger's average lanes and the register file's staging and counter
+registers. The run records of the first synthesis and of the channel-table size give the counts per unit.
 
 Verification
 ------------
@@ -269,8 +278,8 @@ every profile beat and APB read, and exercises each reset alone, together, at it
 after odd and even access histories and in each cycle of a transfer between the clocks. Its workload run prints the
 sample rate.
 
-``signoff`` covers both levels, partition first. Our own short scripts cover flat timing across the hierarchy, a scan
-shift simulation through every chain, a four-state Icarus run with no unknown control output after reset, flat
+``signoff`` judges both levels, partition first. The project's own short scripts check flat timing across the
+hierarchy, a scan shift simulation through every chain, a four-state Icarus run with no unknown control output after reset, flat
 utilization, cross-level clock skew and insertion delay, and TopMetal2 spacing.
 
 The sky130 reference is the same RTL with the ``sram_*`` and ``clk_gate`` wrappers on sky130 cells and macros,

@@ -79,7 +79,7 @@ was run on that copy:
    [ERROR FLW-0090] 1 floorplan or scan checks failed
    make: *** [mk/flow.mk:117: check-floorplan-part] Error 1
 
-The repair stage's own checks were tried the same way in a session on the placed partition: an SDC line naming a
+The repair stage's own checks were tried the same way on the placed partition: an SDC line naming a
 port that does not exist (``FLW-0001``), an open scan input (``FLW-0002``, one unconstrained endpoint), a flop's
 VDD pin disconnected (``FLW-0041``) and a macro moved onto its neighbour (``FLW-0033``, ``FLW-0034``). Each stops
 the stage.

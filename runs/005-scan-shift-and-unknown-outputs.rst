@@ -1,7 +1,7 @@
 005 Scan shift and unknown outputs
 ==================================
 
-Two of our own checks now run on the placed levels and on the RTL. ``make check-scan`` flushes every scan chain
+Two of the project's own checks now run on the placed levels and on the RTL. ``make check-scan`` flushes every scan chain
 of both levels in simulation, and ``make check-x`` runs the whole RTL in four states from unknown state through
 both resets and one register read.
 
@@ -12,7 +12,7 @@ Each level's netlist is written from its database (``3_place.odb``, or ``SCAN_ST
 ``write_verilog``. The same session follows every chain from ``scan_in`` through buffers and SCD pins to
 ``scan_out`` and counts its flops. Verilator then simulates shift with ``scan_mode``, ``scan_en`` and both resets
 high and both clocks at 40 ns. The cell models come from the typical Liberty through Yosys ``read_liberty``, which
-leaves out ``sg13g2_slgcp_1`` and ``sg13g2_lgcp_1``, so we wrote those two. The SRAMs use the kit's functional
+leaves out ``sg13g2_slgcp_1`` and ``sg13g2_lgcp_1``, so the check writes those two itself. The SRAMs use the kit's functional
 models. Every other input is given random values each cycle, and flops and memories start at random.
 
 A pseudo-random bit stream goes into each chain. The observed length is the lag at which ``scan_out`` repeats it

@@ -1,9 +1,9 @@
 006 Flat timing, clock levels and TopMetal2 spacing
 ===================================================
 
-Three of our own checks now cover what sign-off leaves out at a hierarchy: timing across the partition boundary
+Three of the project's own checks are written for what sign-off leaves out at a hierarchy: timing across the partition boundary
 with the partitions as their full netlists, the clock's insertion delay at every level, and the kit's TopMetal2
-rule TM2.bR. Each is meant for the routed levels. Until those exist we ran them on the placed levels, and every
+rule TM2.bR. Each is meant for the routed levels. Until those existed they were run on the placed levels, and every
 figure below is from placement.
 
 Flat timing
@@ -24,7 +24,7 @@ report gives WNS, TNS and worst hold, the worst path of each, and the worst path
 each direction and through each bus.
 
 ``make check-flat-sta-placed`` writes netlists and placement wire estimates (``estimate_parasitics -placement
--spef_file``) from both levels' ``3_place.odb`` and runs the same sessions with ideal clocks. We also ran it with
+-spef_file``) from both levels' ``3_place.odb`` and runs the same sessions with ideal clocks. It was also run with
 no SPEF at all. Both runs fail, as they must, on ideal clocks, and the first also on missing parasitics.
 
 .. list-table::
@@ -153,7 +153,7 @@ the second pass:
    pairs under 5.0 um with a parallel run over 50.0 um: 0
    PASS TM2.bR, 0 violations
 
-We also tried runs of exactly 50 um (pass) and 50.5 um (fail), lines exactly 5 um wide (pass), a 6 um line 3 um
+Further runs tried exactly 50 um (pass) and 50.5 um (fail), lines exactly 5 um wide (pass), a 6 um line 3 um
 from a 2 um line (fail), a U-shaped notch (fail) and offset lines overlapping by 40 and 60 um (pass, fail).
 
 ``make check-tm2-grid`` writes a DEF from the top's ``2_5_grid.odb``, imports it with the platform's layer map and
@@ -172,7 +172,7 @@ Not checked yet
 
 - Every figure here rests on placement. Nothing has been read from routed netlists or extracted SPEF, and no run
   has passed, because the levels are not routed and sign-off has written no ``final.v`` or SPEF for them.
-- Clock latency and boundary skew need the top's tree. The limit of 64 loads that tells a missing tree is ours,
+- Clock latency and boundary skew need the top's tree. The limit of 64 loads that tells a missing tree is the script's own,
   and the check sets no bound on the skew itself.
 - The SPEF file names of sign-off's corners are taken as ``parasitics/<corner>.spef``. If its names differ, the
   check fails on the missing file and ``FLAT_TOP_SPEF`` and ``FLAT_PART_SPEF`` must be set.

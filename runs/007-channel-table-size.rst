@@ -2,7 +2,7 @@
 ======================
 
 The channel table is the part of the partition that ``CHANS`` moves, and the specification accepts 8 to 24 entries
-against a planned 16. We synthesized the partition with the flow's own script (flow/synth.tcl, the same ABC script
+against a planned 16. The partition was synthesized with the flow's own script (flow/synth.tcl, the same ABC script
 and slow library as every run) at 8, 16 and 24 entries and counted the cells of synth_units.txt, buffers excluded.
 
 .. list-table::

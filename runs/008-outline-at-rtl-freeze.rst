@@ -120,4 +120,4 @@ legalization where legalization left a negative slack.
 The same target density serves the outline at 8 entries, where the partition placed at +0.293 ns and the top at
 +0.629 ns.
 
-The specification's Floorplan table still shows the derivation at 16 entries and must take the values above.
+The specification's Floorplan table has since taken the values above.

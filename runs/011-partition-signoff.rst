@@ -26,7 +26,8 @@ partition's 129 TopMetal1 pin shapes per rail.
 Causes and what follows:
 
 - **gatesim.** The run from random starts stopped at 30 ns, before the first reset, on an assertion in the top's
-  merger. Those internal assertions were removed from the RTL (the bench checks the same behaviour at the ports).
+  merger. Those internal assertions were removed from the RTL. The bench compares every frame at the profile port, which the
+  merger and the output queue produce, with the reference model's.
   The netlists themselves did not fail.
 - **slack.** One SRAM read into its capture flop misses by 10 ps. The extracted route in run 010 read +0.005 ns on
   the same path, so the two extractions differ by about 15 ps there.

@@ -2,7 +2,7 @@ Reference: sky130 at 100 MHz
 ============================
 
 The sky130 reference is the block's RTL with the wrappers of rtl/sky130/ in place of rtl/sg13g2/, built and checked
-with ``make reference reference-sim`` in one session. Yosys synthesizes it flat at 10 ns on
+with ``make reference reference-sim``. Yosys synthesizes it flat at 10 ns on
 ``sky130_fd_sc_hd`` ss_100C_1v60. OpenROAD then buffers the unplaced netlist with the library's wire-load model,
 and OpenSTA times it at tt, ss and ff with the reference SDC. The SRAM has a typical view only, which is read at
 every corner, so every figure on an SRAM arc is an estimate. The testbench then runs on the buffered netlist in
@@ -197,8 +197,8 @@ warning for the same case, and ``reference-sim`` fails a run that shows it. None
 Wrappers
 --------
 
-Before the full runs, the sky130 and SG13G2 wrappers were driven side by side in a short Verilator bench outside
-the repository, with random reads, writes and ``scan_mode``, no same-word access, and a comparison of ``rd_data`` at
+Before the full runs, the sky130 and SG13G2 wrappers were driven side by side in a short Verilator bench that is not part
+of the repository, so this comparison cannot be rerun from it, with random reads, writes and ``scan_mode``, no same-word access, and a comparison of ``rd_data`` at
 every rising edge once a written word had been read. Over 40,000 cycles, 79,804 comparisons gave no mismatch.
 Without the hold register the same bench gave 26,836 mismatches.
 

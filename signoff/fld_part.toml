@@ -22,7 +22,7 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 # PORT BUDGETS
-# Derived from the top's floorplan in the design specification, section Partition port budgets.
+# The partition's port budgets in the design specification, section Budgets.
 [[timing.port]]
 name = ["clk"]
 driver = "sg13g2_buf_8"
