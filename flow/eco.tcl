@@ -26,6 +26,8 @@ if {[llength $direct]} { set_dont_touch $direct }
 estimate_parasitics -placement
 foreach corner $corners { read_spef -corner $corner $build/5_2_route.spef }
 report_stage eco_before $corners
+set start_setup [corner_slack slow max]
+set start_hold [expr {min([corner_slack slow min], [corner_slack fast min])}]
 
 # SNAPSHOT
 # Each instance's master and origin, and each signal net's pins.
@@ -60,12 +62,14 @@ global_route -start_incremental
 set clock_sources {}
 foreach clock [all_clocks] { foreach source [get_property $clock sources] { lappend clock_sources [get_full_name $source] } }
 set direct_names [lmap net $direct { get_full_name $net }]
-sta::find_logic_constants
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
   set net [$bterm getNet]
   if {$net eq "NULL" || [$bterm getName] in $clock_sources || [$net getName] in $direct_names} continue
+  # The case values are those of the timing update of the report above.
+  # Calling the timer's own constant search here left the constants stale
+  # after repair, so a held port's paths were timed live (-1.75 ns).
   if {[sta::pin_case_logic_value [sta::find_pin [$bterm getName]]] in {0 1}} continue
   set unbuffered 0
   foreach iterm [$net getITerms] {
@@ -220,4 +224,17 @@ puts $file "router_violations $violations"
 puts $file "antenna_violations $antennas"
 close $file
 puts "eco: $violations router violations, $antennas antenna violations after $rounds repair rounds"
-if {$violations > 0} { utl::error FLW 80 "the ECO route left $violations router violations" }
+
+# A failed ECO leaves no checkpoint, so that no later stage builds on it. It
+# fails on router violations, and where setup or hold ends negative and more
+# than 50 ps worse than at its start.
+set end_setup [corner_slack slow max]
+set end_hold [expr {min([corner_slack slow min], [corner_slack fast min])}]
+set faults {}
+if {$violations > 0} { lappend faults "$violations router violations" }
+if {$end_setup < 0 && $end_setup < $start_setup - 0.05} { lappend faults [format "setup from %.3f to %.3f ns" $start_setup $end_setup] }
+if {$end_hold < 0 && $end_hold < $start_hold - 0.05} { lappend faults [format "hold from %.3f to %.3f ns" $start_hold $end_hold] }
+if {[llength $faults]} {
+  file delete $build/5_3_eco.odb
+  utl::error FLW 80 "the ECO failed: [join $faults {, }]"
+}
