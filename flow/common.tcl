@@ -83,10 +83,13 @@ proc read_constraints {files} {
 # A maximum delay from the port also overrides the bound between the clocks,
 # which a multicycle path would not, so the APB domain gets the same time.
 proc read_flow_constraints {} {
-  global flow_sdc
+  global flow_sdc flow_max_slew
   read_constraints $flow_sdc
   unset_case_analysis [get_ports scan_en]
   set_max_delay [expr {4 * 8.695}] -from [get_ports scan_en]
+  # A level may ask repair for edges faster than Liberty's 2.5 ns limit, so
+  # that long nets are buffered before routing (flow_max_slew, in ns).
+  if {[info exists flow_max_slew]} { set_max_transition $flow_max_slew [current_design] }
 }
 
 # A net from a port straight to partition pins a few microns away gets no
