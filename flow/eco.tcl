@@ -125,7 +125,15 @@ dict for {net pins} $slow_sinks {
 # REPAIR
 # Slew and capacitance to limits with a margin, then setup, then hold.
 repair_design -slew_margin 15 -cap_margin 25
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
+# Setup is repaired by sizing and pin swaps first, which keep the routed nets.
+# Buffers placed on the placement estimate of their new nets took the top's
+# worst path from -0.86 to +0.05 ns in repair and to -0.21 ns once routed,
+# where sizing alone had reached +0.055 ns routed. Buffering follows only for
+# what sizing leaves.
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -skip_buffering -skip_gate_cloning
+if {[corner_slack slow max] < $eco_setup_margin} {
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
+}
 set rounds 0
 while {$rounds < 3 && ([corner_slack slow min] < 0.03 || [corner_slack fast min] < 0.03)} {
   repair_timing -hold -hold_margin 0.03 -setup_margin 0.02 -skip_buffer_removal
