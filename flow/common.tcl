@@ -27,12 +27,19 @@ proc read_lefs {} {
   foreach {block views} $block_views { read_lef [dict get $views lef] }
 }
 
+# Timing views: the standard cells' from the flow platform's copy, which
+# sign-off reads, and the memories' from the kit. The cell views differ
+# between the two (revision 0.1.3 against 0.1.4), and the kit's timed the
+# partition's paths about 2% slower than sign-off did. The platform's copy of
+# the 512x64 memory differs from the kit's only in a maximum capacitance that
+# reads as zero.
+
 proc read_libs {corners} {
-  global pdk macro_names corner_names block_views
+  global pdk platform macro_names corner_names block_views
   if {[llength $corners] > 1} { define_corners {*}$corners }
   foreach corner $corners {
     lassign [dict get $corner_names $corner] cell_corner macro_corner
-    set libs [list $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib]
+    set libs [list $platform/lib/sg13g2_stdcell_$cell_corner.lib]
     foreach macro $macro_names { lappend libs $pdk/sg13g2_sram/lib/${macro}_$macro_corner.lib }
     # A block's timing view is read where it exists: stages before placement
     # need only its LEF.
@@ -238,13 +245,93 @@ proc report_stage {stage corners} {
   puts $line
 }
 
-# Extraction with the platform's rules, at nominal RC. It drops the router's
-# patches from the database, so a stage writes its checkpoint first. The
-# timer sees the extracted wires only once their SPEF is read back.
-proc extract_wires {spef} {
-  global platform
+# Extraction with the kit's rules, which are nominal. Each corner takes the
+# capacitance that sign-off gives it: 1.12 times nominal at slow (max RC) and
+# 0.88 at fast (min RC). One extraction writes one SPEF a corner,
+# PREFIX_CORNER.spef, and each loaded corner reads its own. Extraction drops
+# the router's patches from the database, so a stage writes its checkpoint
+# first. The session reads back the SPEF of each corner that it has loaded.
+set rc_scale {slow 1.12 typ 1.0 fast 0.88}
+proc extract_wires {prefix corners loaded} {
+  global platform rc_scale
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
-  read_spef $spef
+  set applied 1.0
+  foreach corner $corners {
+    set factor [expr {[dict get $rc_scale $corner] / $applied}]
+    adjust_rc -cc_factor $factor -gndc_factor $factor
+    set applied [dict get $rc_scale $corner]
+    write_spef ${prefix}_$corner.spef
+  }
+  read_corner_spefs $prefix $loaded
+}
+proc read_corner_spefs {prefix corners} {
+  if {[llength $corners] == 1} {
+    read_spef ${prefix}_$corners.spef
+  } else {
+    foreach corner $corners { read_spef -corner $corner ${prefix}_$corner.spef }
+  }
+}
+
+# REPAIR OF HELD NETS
+# Repair leaves alone the nets that the SDC holds by case analysis, such as
+# scan_mode's, which at the top reached 5.6 ns edges through its diodes. Slew,
+# capacitance and fanout are repaired with the held ports freed, and the
+# values are set again after. Timing was updated just before, so the case
+# values read here are current.
+proc repair_design_all {args} {
+  sta::worst_slack_cmd max
+  set held {}
+  foreach port [all_inputs] {
+    set value [sta::pin_case_logic_value [sta::find_pin [get_full_name $port]]]
+    if {$value in {0 1}} { lappend held $port $value }
+  }
+  foreach {port value} $held { unset_case_analysis $port }
+  repair_design {*}$args
+  foreach {port value} $held { set_case_analysis $value $port }
+}
+
+# CLOCK FANOUT
+# Liberty's fanout limit of 8 holds on clock nets too, and the tree builder
+# left roots of small trees at the top with 16 sinks. Every clock net with
+# more than eight sinks (antenna diodes aside) gets one buffer for each eight,
+# and all its sinks move to them, so they stay balanced.
+proc split_clock_fanout {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+      lappend sinks $iterm
+    }
+    if {[llength $sinks] <= 8} continue
+    # Sinks in order of place, in groups of eight at most.
+    set sorted [lsort -command {apply {{a b} {
+      lassign [[$a getInst] getOrigin] ax ay
+      lassign [[$b getInst] getOrigin] bx by
+      expr {$ax != $bx ? ($ax < $bx ? -1 : 1) : ($ay < $by ? -1 : ($ay > $by ? 1 : 0))}
+    }}} $sinks]
+    set groups [expr {([llength $sorted] + 7) / 8}]
+    set size [expr {([llength $sorted] + $groups - 1) / $groups}]
+    for {set g 0} {$g < $groups} {incr g} {
+      set members [lrange $sorted [expr {$g * $size}] [expr {($g + 1) * $size - 1}]]
+      set pins [lmap iterm $members { get_pins [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]] }]
+      set xs [lmap iterm $members { lindex [[$iterm getInst] getOrigin] 0 }]
+      set ys [lmap iterm $members { lindex [[$iterm getInst] getOrigin] 1 }]
+      set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+      set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+      insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$net getName]] -load_pins $pins -location [list $x $y] \
+        -buffer_name clkfan_buf_$split -net_name clkfan_net_$split
+      incr split
+    }
+    puts "clock fanout: [$net getName] had [llength $sinks] sinks, now $groups buffers"
+  }
+  foreach net [$block getNets] {
+    if {[string match clkfan_net_* [$net getName]]} { $net setSigType CLOCK }
+  }
+  return $split
 }

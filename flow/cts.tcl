@@ -20,6 +20,7 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 200
 set_propagated_clock [all_clocks]
+split_clock_fanout
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
@@ -42,7 +43,7 @@ report_clock_skew > $build/reports/cts_skew.txt
 # have routes (cts_hold_repair 0). At the top the estimate here misjudged the
 # clock branches by up to 1 ns, and delay cells placed on that estimate broke
 # setup once the branches moved.
-repair_design
+repair_design_all
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 if {![info exists cts_hold_repair] || $cts_hold_repair} {
   repair_timing -hold -hold_margin 0.1 -setup_margin 0.05

@@ -16,7 +16,7 @@ check_placement -verbose
 write_stage 5_2_route.odb
 
 # REPORTS
-extract_wires $build/5_2_route.spef
+extract_wires $build/5_2_route {slow fast} slow
 report_stage route slow
 set file [open $build/reports/route.txt a]
 puts $file "router_violations $violations"

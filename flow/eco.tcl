@@ -17,14 +17,13 @@ set_dont_use $dont_use
 set direct [direct_nets]
 if {[llength $direct]} { set_dont_touch $direct }
 
-# The route stage's extraction, at nominal RC, serves both corners. The
-# margins below cover the difference from sign-off's extraction (about 11%
-# more capacitance on the partition). The placement estimate is made first,
-# so that the nets that repair creates or changes are estimated from their
-# pins' places: without it they had no wire at all, and repair drove a
+# The route stage's extraction, a SPEF a corner with sign-off's scaling of
+# the nominal rules, is read for each corner. The placement estimate is made
+# first, so that the nets that repair creates or changes are estimated from
+# their pins' places: without it they had no wire at all, and repair drove a
 # memory's read data over 0.06 pF with the smallest buffer (-0.12 ns).
 estimate_parasitics -placement
-foreach corner $corners { read_spef -corner $corner $build/5_2_route.spef }
+read_corner_spefs $build/5_2_route $corners
 report_stage eco_before $corners
 set start_setup [corner_slack slow max]
 set start_hold [expr {min([corner_slack slow min], [corner_slack fast min])}]
@@ -122,9 +121,12 @@ dict for {net pins} $slow_sinks {
 # the same number to both and a netlist can't hold a cell and a net of one
 # name.
 
+# CLOCK FANOUT
+split_clock_fanout
+
 # REPAIR
 # Slew and capacitance to limits with a margin, then setup, then hold.
-repair_design -slew_margin 15 -cap_margin 25
+repair_design_all -slew_margin 15 -cap_margin 25
 # Setup is repaired by sizing and pin swaps first, which keep the routed nets.
 # Buffers placed on the placement estimate of their new nets took the top's
 # worst path from -0.86 to +0.05 ns in repair and to -0.21 ns once routed,
@@ -135,8 +137,8 @@ if {[corner_slack slow max] < $eco_setup_margin} {
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
 }
 set rounds 0
-while {$rounds < 3 && ([corner_slack slow min] < 0.03 || [corner_slack fast min] < 0.03)} {
-  repair_timing -hold -hold_margin 0.03 -setup_margin 0.02 -skip_buffer_removal
+while {$rounds < 3 && ([corner_slack slow min] < 0.05 || [corner_slack fast min] < 0.05)} {
+  repair_timing -hold -hold_margin 0.05 -setup_margin 0.02 -skip_buffer_removal
   incr rounds
 }
 
@@ -216,11 +218,7 @@ check_placement -verbose
 write_stage 5_3_eco.odb
 
 # REPORTS
-# Extraction at nominal RC, read back for each corner.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_3_eco.spef
-foreach corner $corners { read_spef -corner $corner $build/5_3_eco.spef }
+extract_wires $build/5_3_eco $corners $corners
 report_stage eco $corners
 set file [open $build/reports/eco.txt a]
 puts $file "port_buffers $port_buffers"

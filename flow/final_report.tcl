@@ -8,6 +8,6 @@ set_layers
 
 set ::clock_tree_built 1
 read_constraints constraints/$design.func.sdc
-extract_wires $build/6_final_$corner.spef
+extract_wires $build/6_final $corner $corner
 report_stage final_$corner $corner
 report_clock_skew > $build/reports/final_${corner}_skew.txt

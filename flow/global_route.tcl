@@ -70,7 +70,7 @@ if {$overflow > 0} { utl::error FLW 70 "global route left $overflow overflow" }
 # REPAIR
 # Timing is repaired on the routed wires, and only what moved is routed again.
 estimate_parasitics -global_routing
-repair_design
+repair_design_all
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_design.rpt

@@ -13,7 +13,7 @@ if {[llength $direct]} { set_dont_touch $direct }
 estimate_parasitics -placement
 
 # REPAIR
-repair_design
+repair_design_all
 # A margin of 0.1 ns covers what legalization and the wires of a buffered
 # net take back after repair.
 repair_timing -setup -setup_margin 0.1 -repair_tns 100

@@ -12,7 +12,7 @@ set ::timing_view 1
 set ::clock_tree_built [expr {$stage ne "3_place"}]
 read_constraints constraints/$design.func.sdc
 if {$stage in {5_2_route 6_final}} {
-  extract_wires $build/${stage}_$corner.spef
+  extract_wires $build/$stage $corner $corner
 } else {
   estimate_parasitics -placement
 }

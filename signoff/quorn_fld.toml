@@ -34,7 +34,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and the chains are stitched after global placement"
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "apb_paddr is a byte address of 32-bit registers, whose bits 1 and 0 are ignored (interface specification, Top-level ports)"
+
 # CROSSINGS
+# Each partition takes the raw core reset into its own two-stage reset
+# synchronizer, which the partition's sign-off run judges; at the top the
+# partition is a macro whose inside is not searched.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_part0.rst_n", "u_part1.rst_n", "u_part2.rst_n", "u_part3.rst_n"]
+modes = ["func"]
+reason = "the raw core reset enters each partition at its rst_n pin and reaches only the partition's own reset synchronizer there"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_front.req_toggle"]

@@ -18,7 +18,9 @@ set corner_files {
 }
 if {![dict exists $corner_files $corner]} { stop "unknown corner $corner, not one of [dict keys $corner_files]" }
 lassign [dict get $corner_files $corner] cell_corner macro_corner
-set libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib]
+# Standard cells from the flow platform's copy of their Liberty, which
+# sign-off and the flow read; memories from the kit.
+set libs [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_corner.lib]
 foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
   lappend libs $kit/sg13g2_sram/lib/${macro}_$macro_corner.lib
 }
