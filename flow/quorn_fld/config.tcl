@@ -22,10 +22,10 @@ set layer_adjustments {Metal2 0.2 Metal3 0.3 Metal4 0.1 Metal5 0.15 TopMetal1 0.
 # PLACEMENT
 set place_density 0.60
 set flow_sdc constraints/quorn_fld.func.sdc
-# On the routed top the output queue's worst path (-0.86 ns) ran through a
-# gate that drove 0.19 pF with a 1.26 ns edge into a chain of the smallest
-# buffers. With a 1 ns limit repair buffers such nets from placement on.
-set flow_max_slew 1.0
+# flow_max_slew is left unset. A 1 ns limit made the paths into the average
+# memories so much faster that hold at global route fell from -1.6 to
+# -2.9 ns before repair, and the delay cells that repair then put into the
+# merger's lanes took setup to -2.9 ns.
 
 # CLOCK TREE
 set cts_hold_repair 0                  ;# hold is repaired at global route
