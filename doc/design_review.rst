@@ -47,7 +47,8 @@ Each row gives the failing case, its severity, the fix now in the design and the
      - serious
      - ``clk``, ``rst_n``, ``scan_en`` and ``scan_mode`` are not registered, and each partition has its own reset
        synchronizer with a scan bypass.
-     - scan shift simulation through every chain (open, see the README)
+     - scan shift simulation through every chain (``make check-scan``): all four chains of the final partition in
+       the clean build (run 014), and both placed levels in CI
    * - 6
      - An average request in every rotation of 2,100 cycles delays every drain, and the partitions stall.
      - serious
@@ -59,12 +60,13 @@ Each row gives the failing case, its severity, the fix now in the design and the
      - serious
      - A 250 um corridor on the spine's west side, long control nets on TopMetal1, the framer south of the macros
        and 10 um halos.
-     - top-level global route with no overflow (open, see the README)
+     - top-level global route with no overflow (runs 012 and 014)
    * - 8
      - The partition height leaves at most 130 um for the band and halos, and moved with the cell estimate.
      - moderate
      - The partition height is fixed at 560 um by its macros, and a different cell area moves only the widths.
-     - floorplan check in CI
+       Row 19 later moved the height to 578.34 um, above that minimum.
+     - floorplan check of the partition in CI, of both levels in run 014
    * - 9
      - With 14 fraction bits an I sum of 160,000 overflows 32 bits, and an I sum read as signed 18 bits wraps.
      - moderate
@@ -91,13 +93,14 @@ Each row gives the failing case, its severity, the fix now in the design and the
      - SRAM input hold of up to 1 ns at slow is not budgeted.
      - moderate
      - About 2,000 delay cells are budgeted and repaired at the macro pins.
-     - hold at slow and fast after the clock tree at both levels (open, see the README)
+     - hold at slow and fast in the sign-off runs: the partition passes (+0.075 ns, run 014); the top's figure is in
+       the README's status table
    * - 14
      - Insertion delay of 3.6 to 4.5 ns would take the 4.35 ns output budgets.
      - none
      - Port delays count from the mean clock arrival at the registers, and port registers stay within 300 ps (500 ps
        with macros) of it.
-     - ``signoff`` checks ``sdc`` and ``clocks`` at the top (open, see the README)
+     - ``signoff`` checks ``sdc`` and ``clocks`` at the top (run 014; the README's status table gives the result)
    * - 15
      - A second start without a reset adds the previous run's partial profile to rotation 0, and the merger loads
        it into the average.
@@ -129,4 +132,4 @@ Each row gives the failing case, its severity, the fix now in the design and the
      - moderate
      - The die is held at 4:3 and 52%, and the partition height follows the die height. It stays at least 560 um,
        so the macro rows and halos of row 8 still fit, and the accumulate band grows.
-     - floorplan check in CI
+     - floorplan check: 52.05% flat utilization at the floorplan (runs 008 and 014)

@@ -201,6 +201,15 @@ stays above the 560 um that its macro rows and halos need, and the extra height 
 Utilization is the flat ratio of cell area plus macro area to core area at the floorplan, and the floorplan check
 measures it. The outline is fixed from RTL freeze on.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 216dc6b, the last commit that changed a file under rtl/. The sign-off layouts of
+both levels are built from it, and a later RTL change needs a reason from a report, a review or a failing test.
+The outline is fixed with it: the die is 3,300.96 x 2,475.9 um (4:3) and the core 3,260.64 x 2,438.1 um, and the
+flat utilization at the floorplan, cell and macro area of both levels over the core area, is 52.05% as the
+floorplan check measured it on the clean build of run 014.
+
 In a partition the four macros sit at the east end in two rows of two. Bank 0 is on top in N orientation with its
 pins facing down, and bank 1 is below in FS orientation with its pins facing up. The 119 um band between them holds
 the four accumulate slices, bit-sliced under the data pins, because each macro spreads its data pins over its 685 um
