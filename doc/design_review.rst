@@ -93,14 +93,14 @@ Each row gives the failing case, its severity, the fix now in the design and the
      - SRAM input hold of up to 1 ns at slow is not budgeted.
      - moderate
      - About 2,000 delay cells are budgeted and repaired at the macro pins.
-     - hold at slow and fast in the sign-off runs: the partition passes (+0.075 ns, run 014); the top's figure is in
-       the README's status table
+     - hold at slow, typical and fast in the sign-off runs of run 014: the partition passes (+0.075 ns at fast), and
+       so does the top
    * - 14
      - Insertion delay of 3.6 to 4.5 ns would take the 4.35 ns output budgets.
      - none
      - Port delays count from the mean clock arrival at the registers, and port registers stay within 300 ps (500 ps
        with macros) of it.
-     - ``signoff`` checks ``sdc`` and ``clocks`` at the top (run 014; the README's status table gives the result)
+     - ``signoff`` checks ``sdc`` and ``clocks`` at the top: both pass in run 014
    * - 15
      - A second start without a reset adds the previous run's partial profile to rotation 0, and the merger loads
        it into the average.

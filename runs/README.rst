@@ -162,10 +162,38 @@ with each corner in a session of its own. Cell area leaves out the macros and th
      - 0
      - 0, and 1 antenna net
      - 475,132
+   * - 013
+     - quorn_fld
+     - ECO on the GDS of run 012, nominal wires
+     - +0.055
+     - 0
+     - -0.051 / -0.013
+     - 0
+     - not run
+     - 476,498
+   * - 014
+     - fld_part
+     - clean build to GDS, ECO, sign-off PASS
+     - +0.038
+     - 0
+     - +0.231 / +0.075
+     - 0
+     - 0 (sign-off)
+     - 344,852
+   * - 014
+     - quorn_fld
+     - clean build to GDS, ECO, sign-off fails 3 checks
+     - -0.032
+     - -0.03
+     - +0.166 / +0.049
+     - 0
+     - see record
+     - 472,014
 
 Records: ``001-first-synthesis.rst``, ``002-test-inputs-at-placement.rst``, ``003-top-port-buffers.rst``,
 ``004-placed-levels.rst``, ``008-outline-at-rtl-freeze.rst``, ``009-partition-congestion.rst``,
-``010-partition-to-gds.rst``, ``011-partition-signoff.rst`` and ``012-top-on-the-routed-partition.rst``. Records
+``010-partition-to-gds.rst``, ``011-partition-signoff.rst``, ``012-top-on-the-routed-partition.rst``,
+``013-eco-stage-and-signoff-timing.rst`` and ``014-clean-build-and-signoff.rst``. Records
 005, 006 and 007 cover the scan and unknown-output checks, the flat timing and TopMetal2 checks, and the
 channel-table size. The placed levels are in ``fld_part-place.png`` and ``quorn_fld-place.png``, with cells in
 blue, macros in grey, and the areas closed to cells (macros, partitions, halos and channels) hatched. The routed

@@ -11,40 +11,55 @@ spectrometer's 288-bit bus through two register stages.
 
 ## Status
 
-The block is **not signed off**. The RTL, the reference model, the testbench, the sky130 reference and both levels
-through global placement are done, and CI runs them. The partition is routed to GDS, and its whole `signoff` run
-ends SIGNOFF OPEN: 25 checks pass (DRC, LVS, routing, antenna, IR drop, equivalence, crossings, gate-level runs,
-coverage and mutants among them) and three stand in signoff/pending. The top level reaches GDS on the routed partition but misses setup and hold, and has had no sign-off run. Figures are from the commit that
-carries this README, and the run table in runs/README.rst names the run behind each.
+The block is **not signed off**: the partition is, and the top is not yet. Figures are from the clean build and the
+sign-off runs of run 014 (runs/014-clean-build-and-signoff.rst), made at commits 0d9750e (partition) and 9fbb631
+(top); the RTL is frozen at commit 216dc6b.
+
+- **Partition (`fld_part`): SIGNOFF PASS.** Its whole `signoff` run passes all 29 checks that apply, DRC, LVS, IR
+  drop, routing, antenna, equivalence, crossings, gate-level runs, coverage and mutants among them.
+- **Top (`quorn_fld`): not signed off.** It reaches GDS on the signed-off partition, and its `signoff` run fails
+  three checks, each listed in signoff/pending: setup by 32 ps at one endpoint of the output queue, electrical
+  (edges into two average-memory inputs, nine register outputs over 300 fF, and the 160 sample ports that run
+  straight to the partitions' pins), and one gate-level run from an all-ones start. The other 27 checks pass, DRC, LVS, IR drop, routing,
+  clocks, crossings, equivalence, bench, coverage, mutants and the check of its hardened partitions among them.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| partition setup at slow 1.08 V 125 C | 8.695 ns, 260 ps uncertainty, 5% OCV | −0.010 ns, one SRAM read endpoint | partition sign-off run (runs/signoff.csv) |
-| partition hold at slow and fast | 50 ps uncertainty | +0.026 ns | partition sign-off run (runs/signoff.csv) |
-| top setup at placement | within 5% of the period | +0.240 ns | runs/012-top-on-the-routed-partition.rst |
-| top setup, hold and antennas after routing | | −0.861 ns setup, −0.110 / −0.072 ns hold, one antenna net; not signed off | runs/012-top-on-the-routed-partition.rst |
-| sustained sample rate | 455 MS/s or more | 460.0 MS/s | bench run `test=workload` |
-| partition cells at first synthesis | planned 17,500 | 17,554 at CHANS = 8 | runs/007-channel-table-size.rst |
-| top cells at first synthesis | planned 10,000 | 13,104 | runs/001-first-synthesis.rst (first figure 18,334) |
-| outline | rectangular, near 4:3 | 3,300.96 x 2,475.9 um (4:3) | runs/008-outline-at-rtl-freeze.rst |
-| starting utilization | 52% flat | 52% within 1 point (floorplan check) | runs/008-outline-at-rtl-freeze.rst |
+| partition setup at slow 1.08 V 125 C | 8.695 ns, 260 ps uncertainty, 5% OCV | +0.038 ns | run 014, partition sign-off |
+| partition hold at slow, typical and fast | 50 ps uncertainty | +0.075 ns (fast) | run 014, partition sign-off |
+| partition IR drop per rail | 1.5% | 0.060% VDD, 0.049% VSS | run 014, partition sign-off |
+| partition DRC, LVS, routing, antennas | clean | clean (SRAMs as the kit's black boxes) | run 014, partition sign-off |
+| top setup at slow 1.08 V 125 C | 8.695 ns, 260 ps uncertainty, 5% OCV | −0.032 ns, one endpoint | run 014, top sign-off |
+| top hold at slow, typical and fast | 50 ps uncertainty | +0.014 ns | run 014, top sign-off |
+| top IR drop per rail | 1.5% | 0.143% VDD, 0.117% VSS | run 014, top sign-off |
+| top LVS, routing, antennas, clocks | clean | pass | run 014, top sign-off |
+| top DRC | clean | clean (the partitions' GDS included, SRAMs as the kit's black boxes) | run 014, top sign-off |
+| flat timing of the whole block | met | setup −0.044 ns (1 endpoint), hold −0.098 ns on the spectrometer bus inputs | run 014, `make check-flat-sta` |
+| TopMetal2 spacing (TM2.bR) in the final GDS | none under 5 um | 0 violations | run 014, `make check-tm2` |
+| sustained sample rate | 455 MS/s or more | 460.0 MS/s | run 014, bench run `test=workload` |
+| coverage | 90% of lines and branches | partition 100% / 98.8%, top 100% / 99.1% | run 014 |
+| mutants | 26 of 30 and 14 of 20 | partition 29 and 18, top 27 and 16 | run 014 |
+| partition cells at synthesis | planned 17,500 | 17,554 at `CHANS` = 8 | runs/007-channel-table-size.rst |
+| outline | rectangular, near 4:3 | 3,300.96 x 2,475.9 um die (4:3), 3,260.64 x 2,438.1 um core | run 014, floorplan check |
+| flat utilization at the floorplan | 52% | 52.05% | run 014, floorplan check |
 | channels between partitions | at most 40 um | 37.8 um | runs/008-outline-at-rtl-freeze.rst |
-| partition routing | no router or antenna violation | 0 and 0 | partition route stage |
-| static IR drop per rail | 1.5% partition, 1.5% top | partition passes; top open | partition sign-off run |
-| DRC and LVS | clean | partition clean (kit deck, SRAMs as black boxes); top open | partition sign-off run |
-| mutants | 26 of 30 and 14 of 20 | pass at both levels | CI |
 | sky130 reference at 100 MHz | netlist passes the top testbench | 12 of 12 runs pass; meets tt and ff, misses ss by 3.41 ns (estimate) | runs/reference-100mhz.rst |
 
 Open items:
 
-- The partition's sign-off misses: setup by 10 ps on one SRAM read, slew and capacitance on a few pins (the SRAM
-  read data pins at 104 fF against 64 fF, one output buffer, one clock-gate input), one clock pin at 330 ps against
-  150 ps at typical, and no buffer on `scan_in[0]`. They are the next ECO.
-- The top reaches GDS but misses setup by 0.861 ns in the output queue's gated branch, hold by up to 0.110 ns,
-  and keeps one antenna net. Flat timing, cross-level skew, TopMetal2 spacing on the final GDS, IR drop, DRC, LVS
-  and its sign-off run have not run for the whole block.
-- The RTL is not yet frozen. Coverage passes at the partition level and has not been run at the top.
-- The flow's make rules rebuild a stage when an input's date changes, not only its content.
+- The top's three sign-off misses above. A second ECO round on the routed top is the next step for setup and the
+  electrical items. The same-word check of the memory wrapper must move where it can wait for reset.
+- Flat timing fails hold at the spectrometer bus inputs by up to 0.098 ns, because the flat session counts port
+  delays from the mean clock arrival of all registers, which lies 0.2 ns before the top's own; the budget of these
+  ports at the flat level is open.
+- Surviving mutants: at the top the drain's and merger's never-reset flags, bit 19 of a drop counter, two test-mode
+  mutants, a port's configuration flag and a drain clear bit; in the partition a channel-table entry's reset, the
+  swap constant of the accumulator and the bank gate's reset term. Both levels pass their mutant bars, but these
+  mutants have no test that catches them yet.
+- The flow's extraction is OpenROAD's with the kit's nominal rules, scaled as `signoff` scales it; no other
+  extractor was compared.
+- The bench cannot place a table or counter write in the exact cycle of the matching event, and scan shift is
+  simulated without delays.
 
 ## Tools
 
@@ -56,10 +71,12 @@ KLayout, Python 3 with NumPy, and the IHP SG13G2 and sky130 PDKs under `$PDK_ROO
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the landing checks: lock, model, cases, bench and mutants per level, partition flow, early sign-off |
+| `bash .ci/run` | the CI checks: lock, model, cases, bench, coverage and mutants per level, partition flow, early sign-off |
 | `make cases`, `make model-test` | regenerate tests/cases from the reference model, and its self-check |
 | `make part-place`, `make top-place` | each level's flow through global placement |
-| `make part-gds` | the partition through clock tree, routing and GDS |
+| `make part-gds`, `make top-gds` | each level through clock tree, routing, ECO, fill and GDS |
+| `make part-abstract`, `make top-abstract`, `make handoff` | each level's LEF and timing views; every view in build/handoff |
+| `make signoff` | both levels from the RTL to GDS, `signoff` on each, then the own layout checks (run 014 ran these steps one by one; the target has not yet run as one command) |
 | `make check-floorplan-part`, `make check-floorplan-top` | floorplan and scan targets of a placed level |
 | `make check-scan`, `make check-x` | scan shift through every chain, four-state run of the RTL |
 | `make check-flat-sta`, `make check-clock-levels`, `make check-tm2` | flat timing, cross-level clocks, TopMetal2 spacing |
