@@ -208,7 +208,14 @@ with fewer pins. The run then ends:
    figures: ... setup_slack_ns=-0.031767 hold_slack_ns=0.014013 ... power_mw=147.09 ...
    SIGNOFF FAIL quorn_fld (not signed off): 27 passed; failed: gatesim, slack, electrical, record
 
-The record check had no row of the top to compare with; a second run with ``--record`` writes it.
+The record check had no row of the top to compare with. A second whole run, with ``--record`` and with the three
+failing items in signoff/pending, gave the same figures and results for every check, wrote the top's figures to
+runs/signoff.csv, and ends:
+
+::
+
+   SIGNOFF OPEN quorn_fld (not signed off): 27 passed; open: gatesim, slack, electrical; not applicable: frozen,
+   rebuilt, faults, record
 
 Each failing item stands in signoff/pending with its figure and cause:
 

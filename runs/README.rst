@@ -182,12 +182,12 @@ with each corner in a session of its own. Cell area leaves out the macros and th
      - 344,852
    * - 014
      - quorn_fld
-     - clean build to GDS, ECO, sign-off fails 3 checks
+     - clean build to GDS, ECO, SIGNOFF OPEN (3 checks)
      - -0.032
      - -0.03
      - +0.166 / +0.049
      - 0
-     - see record
+     - 0 (sign-off)
      - 472,014
 
 Records: ``001-first-synthesis.rst``, ``002-test-inputs-at-placement.rst``, ``003-top-port-buffers.rst``,
