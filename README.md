@@ -12,8 +12,8 @@ spectrometer's 288-bit bus through two register stages.
 ## Status
 
 The block is **not signed off**: the partition is, and the top is not yet. Figures are from the clean build and the
-sign-off runs of run 014 (runs/014-clean-build-and-signoff.rst): the partition built and signed off at commit
-0d9750e, the top built at 9fbb631 and signed off at d5d9bd4. The RTL is frozen at commit 216dc6b.
+sign-off runs of run 014 (runs/014-clean-build-and-signoff.rst): the partition built at commit 1a1311d and signed
+off at 0d9750e, the top built at 9fbb631 and signed off at d5d9bd4. The RTL is frozen at commit 216dc6b.
 
 - **Partition (`fld_part`): SIGNOFF PASS.** Its whole `signoff` run passes all 29 checks that apply, DRC, LVS, IR
   drop, routing, antenna, equivalence, crossings, gate-level runs, coverage and mutants among them.
