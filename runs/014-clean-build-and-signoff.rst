@@ -6,7 +6,7 @@ Both levels were built from a clean checkout into an empty build folder (``make 
 views, the ECO stage on each routed level, four threads a stage. The RTL is that of commit 216dc6b, unchanged since.
 The partition was built at commit 1a1311d and signed off at 0d9750e, which adds only a run record and empties the
 pending list. The top was built at commit 9fbb631, which changes only the top's configuration, and signed off at
-d5d9bd4, which adds only its pending rows and records.
+d5d9bd4, which adds only its pending rows, records and documents.
 
 Partition
 ---------
