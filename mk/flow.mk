@@ -2,7 +2,7 @@
 ## part-abstract              partition LEF and timing views for the top, from the routed partition
 ## top-synth ... top-gds       top-level flow stages, on the partition's abstract
 ## layout                     both levels from the netlists to GDS
-## top-abstract, handoff      the top's LEF and timing views; every level's views in build/handoff
+## top-abstract               the top's LEF and timing views
 ## check-floorplan-part, check-floorplan-top   floorplan and scan targets of a placed level
 ## part-image, top-image       picture of a placed level (build/flow/NAME/3_place.png)
 ## part-route-image, top-route-image   picture of a routed level (build/flow/NAME/6_final.png)
@@ -153,10 +153,9 @@ $(FLOW)/$(PART)/$(PART).lef: $(FLOW)/$(PART)/$(PART_ABSTRACT).odb $(SIG)/flow/ab
 $(FLOW)/$(PART)/$(PART)_%.lib: $(FLOW)/$(PART)/$(PART_ABSTRACT).odb $(SIG)/flow/timing_view.tcl.sha $(SIG)/constraints/$(PART).func.sdc.sha $(FLOW_COMMON)
 	$(call openroad,$(PART),flow/timing_view.tcl,timing_view_$*,CORNER=$* ABSTRACT_STAGE=$(PART_ABSTRACT))
 
-# TOP ABSTRACT AND HAND-OFF
+# TOP ABSTRACT
 # The top's own LEF and timing views, written like the partition's from its
-# final database, one corner a session. make handoff collects every level's
-# GDS, LEF, Liberty, netlist, SPEF and SDC in one folder.
+# final database, one corner a session.
 TOP_VIEWS := $(foreach corner,slow typ fast,$(FLOW)/$(TOP)/$(TOP)_$(corner).lib)
 
 $(FLOW)/$(TOP)/$(TOP).lef: $(FLOW)/$(TOP)/6_final.odb $(SIG)/flow/abstract_lef.tcl.sha $(FLOW_COMMON)
@@ -165,25 +164,8 @@ $(FLOW)/$(TOP)/$(TOP).lef: $(FLOW)/$(TOP)/6_final.odb $(SIG)/flow/abstract_lef.t
 $(FLOW)/$(TOP)/$(TOP)_%.lib: $(FLOW)/$(TOP)/6_final.odb $(SIG)/flow/timing_view.tcl.sha $(SIG)/constraints/$(TOP).func.sdc.sha $(FLOW_COMMON)
 	$(call openroad,$(TOP),flow/timing_view.tcl,timing_view_$*,CORNER=$* ABSTRACT_STAGE=6_final)
 
-HANDOFF := build/handoff
-.PHONY: top-abstract handoff
+.PHONY: top-abstract
 top-abstract: $(FLOW)/$(TOP)/$(TOP).lef $(TOP_VIEWS)
-
-handoff: top-gds top-final top-abstract part-abstract
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
-	cp $(FLOW)/$(TOP)/6_final.gds $(HANDOFF)/gds/$(TOP).gds
-	cp $(FLOW)/$(PART)/6_final.gds $(HANDOFF)/gds/$(PART).gds
-	for level in $(TOP) $(PART); do \
-	  cp $(FLOW)/$$level/$$level.lef $(HANDOFF)/lef/ && \
-	  cp $(FLOW)/$$level/6_final.v $(HANDOFF)/netlist/$$level.v && \
-	  for corner in slow typ fast; do \
-	    cp $(FLOW)/$$level/$${level}_$$corner.lib $(HANDOFF)/lib/ && \
-	    cp $(FLOW)/$$level/6_final_$$corner.spef $(HANDOFF)/spef/$${level}_$$corner.spef || exit 1; \
-	  done; \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/sdc/ || exit 1; \
-	done
-	@echo "hand-off views in $(HANDOFF)"
 
 $(FLOW)/$(TOP)/2_1_scan.odb: $(FLOW)/$(PART)/$(PART).lef
 $(FLOW)/$(TOP)/3_1_global.odb: $(PART_VIEWS)
