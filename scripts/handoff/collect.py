@@ -152,7 +152,10 @@ def main():
                 fault(f"{level}: {source} is neither derived from the database nor read by sign-off")
             rows.append((name, kind, digest, f"{odb} sha256 {signed[:16]}, {reports[level][1]}", source))
 
+    # A refused hand-off leaves no folder behind, so that no older one passes
+    # for the current build.
     if faults:
+        shutil.rmtree(args.out, ignore_errors=True)
         print(f"hand-off refused: {len(faults)} faults")
         return 1
 
