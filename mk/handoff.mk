@@ -12,3 +12,39 @@ HANDOFF_THREADS := 3
 handoff:
 	python3 scripts/handoff/collect.py --flow $(FLOW) --signoff build/signoff --out $(HANDOFF) \
 	  --work build/handoff_check --threads $(HANDOFF_THREADS) $(PART) $(TOP)
+
+# HAND-OFF TIMING
+# Each level's Liberty model, under a wrapper made from its netlist, against
+# its routed database and SPEF, one session a corner each. Figures are the
+# clock-to-output delay and the input setup and hold requirement, all from
+# the clock port's edge. The bound is the 50 ps hold uncertainty of both SDCs,
+# the smallest margin that chip-level timing adds to the model's figures.
+# HANDOFF_OCV=0 times both sessions without OCV derates, which shows how much
+# of a difference is the derate that the model does not carry.
+HANDOFF_OCV ?= 1
+HANDOFF_TIMING ?= build/handoff_timing
+HANDOFF_BOUND := 0.050
+HANDOFF_CORNERS := slow typ fast
+
+.PHONY: check-handoff-timing
+check-handoff-timing:
+	@mkdir -p $(HANDOFF_TIMING)
+	@for level in $(PART) $(TOP); do \
+	  python3 scripts/handoff/wrapper.py $(HANDOFF)/netlist/$$level.v $$level $(HANDOFF_TIMING)/$${level}_chip.v || exit 1; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    rm -f $(HANDOFF_TIMING)/$${level}_$$corner.*; \
+	    DESIGN=$$level CORNER=$$corner OCV=$(HANDOFF_OCV) HANDOFF=$(HANDOFF) WRAPPER=$(HANDOFF_TIMING)/$${level}_chip.v \
+	    OUT=$(HANDOFF_TIMING)/$${level}_$$corner.model.tsv \
+	      openroad -threads $(HANDOFF_THREADS) -no_init -no_splash -exit scripts/handoff/timing_model.tcl \
+	      > $(HANDOFF_TIMING)/$${level}_$$corner.model.log 2>&1 \
+	      || { tail -n 5 $(HANDOFF_TIMING)/$${level}_$$corner.model.log; echo "FAIL $$level $$corner: model session"; }; \
+	    DESIGN=$$level OCV=$(HANDOFF_OCV) BUILD=$(FLOW)/$$level FLOW_DIR=flow THREADS=$(HANDOFF_THREADS) CORNER=$$corner \
+	    SPEF=$(HANDOFF)/spef/$${level}_$$corner.spef OUT=$(HANDOFF_TIMING)/$${level}_$$corner.routed.tsv \
+	    VIEW_SCRIPT=scripts/handoff/timing_routed.tcl \
+	      openroad -no_init -no_splash -exit scripts/handoff/session.tcl \
+	      > $(HANDOFF_TIMING)/$${level}_$$corner.routed.log 2>&1 \
+	      || { tail -n 5 $(HANDOFF_TIMING)/$${level}_$$corner.routed.log; echo "FAIL $$level $$corner: routed session"; }; \
+	  done; \
+	done
+	python3 scripts/handoff/compare_timing.py --dir $(HANDOFF_TIMING) --bound $(HANDOFF_BOUND) \
+	  --levels $(PART) $(TOP) --corners $(HANDOFF_CORNERS)
