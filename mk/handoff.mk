@@ -64,3 +64,15 @@ handoff-clock-latency:
 	    || { tail -n 5 $(HANDOFF_TIMING)/clock_latency_$$corner.log; exit 1; }; \
 	done
 	@column -t -s "$$(printf '\t')" $(HANDOFF_TIMING)/clock_latency.tsv
+
+# WRAPPER CELLS
+# Every memory and clock-gate wrapper of the sky130 reference netlist against
+# the same wrapper in the final netlists of both levels, for the port table.
+PORT_TABLE_REFERENCE ?= build/reference/quorn_fld.v
+PORT_TABLE_TOP ?= $(FLOW)/$(TOP)/6_final.v
+PORT_TABLE_PART ?= $(FLOW)/$(PART)/6_final.v
+
+.PHONY: check-port-table
+check-port-table:
+	python3 scripts/wrapper_cells.py --reference $(PORT_TABLE_REFERENCE) --top $(PORT_TABLE_TOP) --part $(PORT_TABLE_PART) \
+	  --part-instances u_part0 u_part1 u_part2 u_part3 --out build/wrapper_cells.tsv

@@ -1,4 +1,4 @@
-## reference      synthesize the sky130 reference at 100 MHz and time it (build/reference)
+## reference      synthesize the sky130 reference at 100 MHz, time it and estimate its power (build/reference)
 ## reference-sim  run the testbench on the sky130 reference netlist (Verilator)
 
 REFERENCE_DIR := build/reference
@@ -30,8 +30,9 @@ REFERENCE_ENV = REFERENCE_TOP=quorn_fld \
 REFERENCE_FILES = $(shell python3 -c 'import json, sys; print(" ".join(f.replace("rtl/sg13g2/", "rtl/sky130/") for f in json.load(open(sys.argv[1]))["files"]))' $(REFERENCE_DESIGN))
 
 .PHONY: reference
-reference: $(REFERENCE_NETLIST) $(foreach corner,$(REFERENCE_CORNERS),$(REFERENCE_DIR)/sta.$(corner).txt)
+reference: $(REFERENCE_NETLIST) $(foreach corner,$(REFERENCE_CORNERS),$(REFERENCE_DIR)/sta.$(corner).txt $(REFERENCE_DIR)/power.$(corner).txt)
 	@grep -H '_wns\|_tns' $(REFERENCE_DIR)/sta.*.txt
+	@grep -H '_power_mw' $(REFERENCE_DIR)/power.*.txt
 
 # Rebuilt when a source's content changes (signatures, in mk/flow.mk).
 $(REFERENCE_SYNTH_NETLIST): $(call S,$(REFERENCE_DESIGN) $(wildcard rtl/*.v rtl/sky130/*.v) flow/reference/synth.tcl mk/reference.mk)
@@ -48,6 +49,12 @@ $(REFERENCE_NETLIST): $(REFERENCE_SYNTH_NETLIST) $(call S,$(REFERENCE_SDC) flow/
 $(REFERENCE_DIR)/sta.%.txt: $(REFERENCE_NETLIST) $(call S,$(REFERENCE_SDC) flow/reference/sta.tcl)
 	$(REFERENCE_ENV) REFERENCE_CELL_LIB=$(SKY130_HD)/lib/sky130_fd_sc_hd__$*.lib REFERENCE_STA_REPORT=$@.part \
 	sta -no_splash -exit flow/reference/sta.tcl > $(REFERENCE_DIR)/sta.$*.log 2>&1 || { tail -20 $(REFERENCE_DIR)/sta.$*.log; exit 1; }
+	mv $@.part $@
+
+# Power with a default activity, not the workload's (flow/reference/power.tcl).
+$(REFERENCE_DIR)/power.%.txt: $(REFERENCE_NETLIST) $(call S,$(REFERENCE_SDC) flow/reference/power.tcl)
+	$(REFERENCE_ENV) REFERENCE_CELL_LIB=$(SKY130_HD)/lib/sky130_fd_sc_hd__$*.lib REFERENCE_POWER_REPORT=$@.part \
+	sta -no_splash -exit flow/reference/power.tcl > $(REFERENCE_DIR)/power.$*.log 2>&1 || { tail -20 $(REFERENCE_DIR)/power.$*.log; exit 1; }
 	mv $@.part $@
 
 .PHONY: reference-sim
