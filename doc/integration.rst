@@ -1,56 +1,367 @@
 Quorn-FLD integration notes
 ===========================
 
-Quorn-FLD is delivered as a hardened block for IHP SG13G2. These notes list what the chip around it must provide and
-what it may rely on. Ports, registers and frames are in the interface specification.
-
-Neighbours
-----------
-
-- The dedisperser abuts the west edge and drives the four sample groups. Each group's ready comes from a flop, and
-  the block allows 3.5 ns of outside delay on the sample inputs and on ``smp_ready``.
-- The packetizer sits east of the block and receives the profile port. The block allows 4.35 ns of outside delay on
-  ``prof_*`` in both directions.
-- The spectrometer's 288-bit bus enters on the north edge and leaves on the south edge, two core cycles later. It
-  allows 4.35 ns at each port.
-- The APB master is on the north edge, with 9 ns of outside delay against the 20 ns APB clock.
-
-Port delays are counted from the mean clock arrival at the block's registers, so the chip's clock tree must deliver
-``clk`` to the block's pin at the latency that the block's timing view states.
-
-Rules for software and the dedisperser
---------------------------------------
-
-- After a core reset and at every start, every group must restart at the first sample of channel 0 of one time
-  block. A start is made while every stream is paused at such a point. The sample port carries no time-block
-  number, so the block cannot realign groups that are out of step.
-- An access that ends with ``apb_pslverr`` found the bridge in reset and had no effect. Software repeats it. The bridge
-  leaves reset within 8 APB cycles after both resets are high.
-- Each reset must be held low for at least 3 APB clock cycles with both clocks running.
-- A frame cut by a core reset has no ``prof_last``. The packetizer drops it at the next ``prof_first``.
-- A commit that must apply at a known time block is written while the sample streams pause, because the first block
-  that uses it is the next one that the predictor issues.
-
-Power and layers
-----------------
-
-The block's grid reaches its supply pins on TopMetal2. The partitions route on Metal1 to Metal5 and the top up to
-TopMetal1, so the chip may route over the block on TopMetal2 only where the block's straps leave room. The static
-IR-drop limit of 3% per rail is shared as 1.5% for the partitions and 1.5% for the top, so the chip's own grid must
-deliver the supply at the block's pins without further drop.
-
-Test
-----
-
-``scan_mode`` must be low in functional operation. In scan shift both clocks run at 25 MHz, with 10 ns of outside
-delay on the scan ports. The block has 21 chains: four in each partition, four in the top's core domain and one in
-the APB domain. Memories are not tested by scan, and their BIST ports are tied inactive.
+Quorn-FLD is delivered as one hardened block for IHP SG13G2, ``quorn_fld``, 3,300.96 x 2,475.9 um, with the four
+partitions (``fld_part``) and 18 SRAM macros inside it. The chip instantiates the top alone. The partition's views
+are delivered too, because the top's netlist and GDS refer to them. Ports, registers and frames are in the interface
+specification. Every figure below comes from run 014 (top built at commit 9fbb631, partition built at commit
+1a1311d, both signed off in that run) unless it names another run.
 
 Hand-off views
 --------------
 
-``make layout`` builds each level to its GDS and final netlist under build/flow/, and ``make part-abstract`` and
-``make top-abstract`` write each level's LEF and its Liberty view for each corner, each corner in a session of its
-own. ``make handoff`` collects into build/handoff/ the GDS of both levels (the top's holds the partitions' and the
-macros'), their LEF, Liberty per corner, final netlist and SPEF per corner (nominal extraction of the flow, about
-11% under the sign-off extraction), and the SDC of each level and mode.
+``make handoff`` collects the views into build/handoff/ and writes build/handoff/manifest.tsv (file, view, sha256,
+source database) and build/handoff/signoff.tsv (each level's sign-off report, verdict and database hash). It builds
+nothing. Each view must either be the file that sign-off read, with the sha256 that the level's
+build/signoff/NAME/report.json records under ``inputs``, or be equal to the view that the flow's own script writes
+again from the signed-off ``6_final.odb`` in a fresh session (the SPEF apart from its date line). The database
+itself must have the sha256 recorded at sign-off. A missing view, a view from another database or a database other
+than the signed-off one stops the target, and a refused hand-off leaves no folder behind.
+
+.. list-table:: Hand-off of run 014 (sha256 abbreviated; build/handoff/manifest.tsv has it whole)
+   :header-rows: 1
+   :widths: 26 38 14 22
+
+   * - file
+     - view
+     - sha256
+     - made by
+   * - gds/quorn_fld.gds
+     - GDS of the top, the partitions' GDS and the kit's cells and macros merged in
+     - 2adef0d3e687
+     - run 014, 9fbb631
+   * - lef/quorn_fld.lef
+     - LEF abstract of the top
+     - 772c72e17bc1
+     - run 014, 9fbb631
+   * - netlist/quorn_fld.v
+     - final netlist of the top, no filler, partitions as ``fld_part`` instances
+     - 9dd35303318a
+     - run 014, 9fbb631
+   * - lib/quorn_fld_slow.lib, _typ, _fast
+     - Liberty timing model of the top at slow 1.08 V 125 C, typ 1.20 V 25 C, fast 1.32 V −40 C
+     - c3e131eade70, 85bda8f7f0b5, d9ef5acf30b8
+     - run 014, 9fbb631
+   * - spef/quorn_fld_slow.spef, _typ, _fast
+     - parasitics of the top, scaled 1.12, 1.0 and 0.88 times nominal as sign-off scales them
+     - 4df473874585, f1b3c1e99b4d, 46048c907183
+     - run 014, 9fbb631
+   * - sdc/quorn_fld.func.sdc, .shift.sdc
+     - constraints of the top in functional mode and in scan shift
+     - 5028ef88183b, 4b9c587716cf
+     - last changed at 44dc23e, read by the top's sign-off of run 014
+   * - gds/fld_part.gds
+     - GDS of the partition
+     - 19dc15af24e6
+     - run 014, 1a1311d
+   * - lef/fld_part.lef
+     - LEF abstract of the partition, the one the top was built on
+     - 5892570aaed7
+     - run 014, 1a1311d
+   * - netlist/fld_part.v
+     - final netlist of the partition, no filler
+     - c1ca2da21c22
+     - run 014, 1a1311d
+   * - lib/fld_part_slow.lib, _typ, _fast
+     - Liberty timing model of the partition, the ones the top was built and signed off on
+     - 3b7504973d89, ee9b59b4c174, 8414f8521552
+     - run 014, 1a1311d
+   * - spef/fld_part_slow.spef, _typ, _fast
+     - parasitics of the partition, scaled as above
+     - f7371fa02125, 08a58fdac333, 6c65390ffb81
+     - run 014, 1a1311d
+   * - sdc/fld_part.func.sdc, .shift.sdc
+     - constraints of the partition
+     - ba759193e024, 6422a91c0e5a
+     - last changed at 44dc23e, read by the partition's sign-off of run 014
+
+The partition's sign-off ends in SIGNOFF PASS. The top's ends in SIGNOFF OPEN, with setup −0.032 ns at one endpoint,
+the electrical items and one gate-level run on its pending list (run 014 record). The hand-off accepts PASS and
+OPEN and writes the verdict into signoff.tsv, so the open items travel with the views.
+
+The SDCs source the sign-off command's sdc.tcl for ``at_mean_arrival``, so they read only where that file is
+installed. A chip team without it must replace each ``{*}$core`` and ``{*}$apb`` with ``-clock`` and the latency in
+the clock table below.
+
+We showed the check failing three ways on copies of the run 014 views in our own build folder. The slow SPEF of the
+partition's ECO database in place of the final one, and a missing ``quorn_fld_typ.lib``, gave::
+
+   FAIL fld_part: build/flow/fld_part/6_final_slow.spef is not the view that build/flow/fld_part/6_final.odb gives
+   FAIL quorn_fld: build/flow/quorn_fld/quorn_fld_typ.lib is missing
+   hand-off refused: 2 faults
+
+and the top's ECO database in place of ``6_final.odb`` gave::
+
+   FAIL quorn_fld: build/flow/quorn_fld/6_final.odb is not the database signed off (sha256 83a6c3792604 in build/signoff/quorn_fld/report.json)
+
+With the views restored, the hand-off passed with 22 views in 1 min 32 s, three threads.
+
+Clocks
+------
+
+``clk`` (``clk_core``, 115 MHz) and ``apb_clk`` (``clk_apb``, 50 MHz) are asynchronous. The block has its own
+trees, and the chip delivers each clock to its pin with a sharp edge. The insertion delay below is from the pin to
+the clock pins of the sinks, midway between early and late arrival, measured on the routed databases with the
+hand-off's SPEF and the functional SDC (``make handoff-clock-latency``). A partition's registers are clocked at its
+``clk`` pin's arrival plus its own tree, which its timing view gives as a clock tree path.
+
+.. list-table:: Insertion delay, run 014 (ns; minimum, mean and maximum over the sinks)
+   :header-rows: 1
+
+   * - clock, sinks
+     - slow
+     - typ
+     - fast
+   * - ``clk``, 3,927 top registers
+     - 2.730, 3.005, 3.356
+     - 1.737, 1.934, 2.162
+     - 1.210, 1.353, 1.498
+   * - ``clk``, 2 average memories
+     - 3.272, 3.277, 3.282
+     - 2.114, 2.135, 2.156
+     - 1.484, 1.510, 1.537
+   * - ``clk``, the 4 partitions' ``clk`` pins
+     - 1.228, 1.325, 1.396
+     - 0.865, 0.900, 0.941
+     - 0.620, 0.656, 0.682
+   * - partition's own tree (its timing view, min and max clock tree path)
+     - 1.185 to 1.623
+     - 0.780 to 1.113
+     - 0.547 to 0.817
+   * - ``clk`` of the partition alone, its 1,965 registers, from its own pin
+     - 1.324, 1.439, 1.762
+     - 0.852, 0.930, 1.185
+     - 0.585, 0.645, 0.855
+   * - ``apb_clk``, 89 top registers
+     - 0.413, 0.419, 0.425
+     - 0.263, 0.269, 0.276
+     - 0.180, 0.187, 0.194
+
+The top's timing model states the same range as its clock tree path at ``clk``: 1.228 to 3.356 ns at slow, the
+earliest partition pin to the latest top register. The partition alone was measured with the SDC's
+``sg13g2_buf_8`` driving its 168 fF clock pin, so its figures lie up to 0.14 ns above its timing view's, which is
+written without drivers.
+
+Port budgets
+------------
+
+Every port delay in both levels' SDCs counts from the mean clock arrival at the level's own registers
+(``at_mean_arrival``). Sign-off's sdc.tcl takes every register clock pin of the level except those of block
+instances, so the memories and, at the top, the partitions are left out. It then names as reference pin the
+register whose latency lies nearest that mean at every corner. At the top that mean is 3.005 ns after the edge at
+``clk`` at slow, 1.934 ns at typ and 1.353 ns at fast, and 0.419, 0.269 and 0.187 ns after the edge at ``apb_clk``.
+The partition's budgets count from its own mean, 1.439, 0.930 and 0.645 ns after the edge at its
+``clk`` pin. A 3.5 ns input budget on ``smp_data`` therefore lets the data arrive up to 3.5 ns after the clock reaches the
+block's average register, 6.5 ns after the edge at the pin at slow. A chip whose own launching and capturing flops
+are clocked at that mean latency sees the budgets as they stand.
+
+.. list-table:: Top port budgets (constraints/quorn_fld.func.sdc; minimum delays 0 ns)
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget outside the block
+   * - ``smp_*`` in, ``smp_ready`` out
+     - ``clk``
+     - 3.5 ns
+   * - ``prof_*`` out, ``prof_ready`` in
+     - ``clk``
+     - 4.35 ns, 20 fF load on ``prof_*``
+   * - ``apb_p*`` in and out
+     - ``apb_clk``
+     - 9.0 ns
+   * - ``thru_in``, ``thru_out``
+     - ``clk``
+     - 4.35 ns
+   * - ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in[19:0]``, ``scan_out[19:0]``
+     - ``clk``
+     - 4.35 ns
+   * - ``apb_rst_n``, ``scan_in[20]``, ``scan_out[20]``
+     - ``apb_clk``
+     - 4.35 ns
+
+Inputs are driven by ``sg13g2_buf_4`` (clocks by ``sg13g2_buf_8``) and outputs load 10 fF unless stated. Paths
+between the clocks are bounded to 8.695 ns without clock latency, and each reset's path into the other domain to
+17.39 ns. In scan shift every port has 10 ns against a 40 ns clock.
+
+Timing models against the routed levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-handoff-timing`` reads each level's LEF, Liberty model and netlist in a fresh OpenROAD session as the
+chip would. It checks that the three views have the same pins, puts the block under a wrapper made from its
+netlist, and times it with propagated clocks and the SDC's OCV derates on cell delays. A second session times the
+routed database with the hand-off's SPEF and sign-off's derates. Both use the SDC's drivers and loads, no clock
+uncertainty, and a zero port delay against the port's clock at its pin, so every figure is a clock-to-output delay
+or a setup or hold requirement at the port. Only paths within the port's clock count. The bound is 50 ps, the hold
+uncertainty of both SDCs and the smallest margin that the chip's timing adds to the model.
+
+The check fails on run 014. Clock-to-output delays agree within 54 ps, but the models are optimistic at the inputs:
+
+.. list-table:: Largest difference, model less routed (ns), run 014
+   :header-rows: 1
+
+   * - level, figure
+     - slow
+     - typ
+     - fast
+     - worst port
+   * - partition, input setup
+     - −0.203
+     - −0.135
+     - −0.095
+     - ``cfg_chan[4]``, ``seed_dphi[16]``
+   * - partition, input hold
+     - −0.217
+     - −0.126
+     - −0.081
+     - ``smp_data[7]``
+   * - partition, clock to output
+     - −0.054
+     - −0.027
+     - −0.018
+     - ``drn_rdata[35]``
+   * - top, input setup
+     - −0.293
+     - −0.176
+     - −0.121
+     - ``prof_ready``
+   * - top, input hold
+     - −0.311
+     - −0.184
+     - −0.119
+     - ``thru_in[172]``
+   * - top, clock to output
+     - +0.022
+     - +0.014
+     - +0.009
+     - ``apb_prdata``
+
+build/handoff_timing/summary.tsv lists every port group. The models are written without the OCV derates, and the
+chip's derate on the model's cells does not reach its setup and hold arcs. With the derates left out of both
+sessions (``HANDOFF_OCV=0``) the partition agrees within 47 ps on outputs and 26 ps on inputs, and the top within
+22 ps on outputs. Top inputs still differ by up to 0.175 ns at slow (``thru_in``, ``scan_in``). Their constraint
+arcs are scalar, because the models are written without drivers, and a ``sg13g2_buf_4`` on the 0.16 pF port net
+gives a 0.26 ns edge there. This is the likely cause, but we have not proved it.
+
+Until the models carry the derates, the chip must add 0.32 ns to every input setup and hold requirement of the top
+at slow (0.19 ns at typ, 0.13 ns at fast), or time the block from its netlist and SPEF.
+
+Ports and layers
+----------------
+
+The ports lie on all four edges, placed by flow/quorn_fld/pins.tcl at a minimum distance of two tracks. Shapes are
+0.72 x 0.2 um on the west and east edges and 0.2 x 0.72 um on the north and south edges.
+
+.. list-table:: Port sides of the final top (6_final.def, run 014)
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layers
+     - span along the edge (um)
+   * - west
+     - ``smp_*``, 160, each group facing its partition (group 0 north)
+     - Metal3
+     - y 281.4 to 2,162.2
+   * - east
+     - ``prof_*``, 68
+     - Metal3
+     - y 779.5 to 835.8
+   * - north, corridor
+     - ``thru_in``, 288
+     - Metal2, Metal4
+     - x 2,226.2 to 2,443.2
+   * - north, spine
+     - ``apb_*``, ``clk`` (x 2,871.4), ``rst_n``, ``scan_*``, 129
+     - Metal2, Metal4
+     - x 2,476.8 to 3,280.3
+   * - south, corridor
+     - ``thru_out``, 288
+     - Metal2, Metal4
+     - x 2,226.2 to 2,417.3
+
+Power, keep-outs and TopMetal2
+------------------------------
+
+The top owns TopMetal2 over its whole area. Its supply pins are the TopMetal2 straps of its grid: horizontal, 4 um
+wide, 50.4 um pitch per net, VSS from y = 26.9 um and VDD from y = 52.1 um, 50 each. All but three run the full
+width of the die and end on the west and east edges, where the chip connects to them. The chip has no layer above
+TopMetal2, so it feeds the block from the two edges. The LEF blocks every layer from Metal1 to TopMetal2 over the
+whole outline, so the chip routes nothing over the block and reaches the signal pins from outside the edge. The LEF
+gives no halo. The partitions' supply pins are their TopMetal1 straps, onto which the top's TopMetal2 straps drop.
+
+The static IR-drop limit of 3% per rail is shared as 1.5% for the partition and 1.5% for the top, because the
+drops of the two levels add. Sign-off measured 0.143% on VDD and 0.117% on VSS at the top (1.71 mV at 147 mW on the
+workload) and 0.060% and 0.049% in the partition, with the supply ideal at the block's pins. The drop in the chip's
+grid up to the strap ends is the chip's and comes on top.
+
+Resets
+------
+
+- ``rst_n`` resets the core domain and ``apb_rst_n`` the APB bridge, both active low, asserted asynchronously and
+  released through a synchronizer in each domain.
+- Each reset must be held low for at least 3 ``apb_clk`` cycles (60 ns) with both clocks running.
+- After ``rst_n`` rises each partition clears its banks for 512 cycles with ``smp_ready`` low, and
+  STATUS.INIT_DONE rises at the end.
+- The bridge leaves reset within 8 ``apb_clk`` cycles after both resets are high. Until then every access ends
+  with ``apb_pslverr`` and has no effect, and software repeats it.
+- ``rst_n`` reaches every partition unregistered, and each has its own synchronizer. Its budget is 4.35 ns against
+  ``clk``.
+- A frame cut by a core reset has no ``prof_last``. The packetizer drops it at the next ``prof_first``.
+
+The interface specification (section Resets) gives the full behaviour.
+
+Rules for software and the dedisperser
+--------------------------------------
+
+- After a core reset and at every start, the dedisperser must restart all four sample streams at the first sample
+  of channel 0 of one time block, and a start must be made while every stream is paused before that sample.
+  Nothing on the sample port identifies a time block, so streams restarted otherwise can leave the sub-bands one
+  time block apart (interface specification, sections Run control and Resets).
+- A commit that must apply at a known time block is written while the sample streams pause, because the first block
+  that uses it is the next one that the predictor issues.
+- Each sample group's ready comes from a flop, and the block takes two samples after ``smp_ready`` falls.
+
+Test
+----
+
+``scan_mode`` must be low in functional operation, and ``scan_en`` low outside shift. In scan shift both are high and
+both clocks run at 25 MHz. With ``scan_mode`` high the reset synchronizers pass their raw reset and the memory
+enables are held low. The memories are not tested by scan, and their BIST inputs are tied inactive.
+
+.. list-table:: Scan chains of run 014 (lengths from the scan shift check on the final databases)
+   :header-rows: 1
+
+   * - chains
+     - domain
+     - path
+     - flops per chain
+   * - 0 to 15
+     - ``clk``
+     - ``scan_in[n]`` through partition n / 4, its chain n mod 4
+     - 492, 492, 492, 489 in each partition
+   * - 16 to 19
+     - ``clk``
+     - top
+     - 982, 982, 982, 981
+   * - 20
+     - ``apb_clk``
+     - top
+     - 89
+
+The 21 chains hold all 11,876 flops. Shift is timed at 40 ns in the shift SDCs. Capture runs at the functional
+clocks with ``scan_mode`` high, and no capture mode is constrained.
+
+Not checked
+-----------
+
+- The timing models are optimistic at the inputs by up to 0.31 ns at slow (above), so ``check-handoff-timing``
+  fails on run 014.
+- The top's three sign-off misses of run 014 stay open: setup −0.032 ns at one endpoint, the electrical items and
+  the gate-level run from an all-ones start. Flat timing misses hold by up to 0.098 ns on the ``thru_in`` ports.
+- No chip-level run used these views: no placement of the LEF, no connection of the supply straps, and no DRC or LVS
+  of a chip around the GDS.
+- The chip's clock tree, its edges at ``clk`` and ``apb_clk``, and its IR drop up to the strap ends are not
+  modelled.
+- No capture-mode constraints and no at-speed test. The memories have no test path.
+- The SDCs need the sign-off command's sdc.tcl, so they were read only on this machine.

@@ -50,18 +50,20 @@ check-handoff-timing:
 	  --levels $(PART) $(TOP) --corners $(HANDOFF_CORNERS)
 
 # CLOCK LATENCY
-# The top's insertion delay at each clock port and corner, on its routed
+# Each level's insertion delay at each clock port and corner, on its routed
 # database and the hand-off's SPEF.
 .PHONY: handoff-clock-latency
 handoff-clock-latency:
 	@mkdir -p $(HANDOFF_TIMING)
-	@printf 'corner\tclock\tsinks\tcount\tmin_ns\tmean_ns\tmax_ns\n' > $(HANDOFF_TIMING)/clock_latency.tsv
-	@for corner in $(HANDOFF_CORNERS); do \
-	  DESIGN=$(TOP) BUILD=$(FLOW)/$(TOP) FLOW_DIR=flow THREADS=$(HANDOFF_THREADS) CORNER=$$corner \
-	  SPEF=$(HANDOFF)/spef/$(TOP)_$$corner.spef OUT=$(HANDOFF_TIMING)/clock_latency.tsv \
-	  VIEW_SCRIPT=scripts/handoff/clock_latency.tcl \
-	    openroad -no_init -no_splash -exit scripts/handoff/session.tcl > $(HANDOFF_TIMING)/clock_latency_$$corner.log 2>&1 \
-	    || { tail -n 5 $(HANDOFF_TIMING)/clock_latency_$$corner.log; exit 1; }; \
+	@printf 'level\tcorner\tclock\tsinks\tcount\tmin_ns\tmean_ns\tmax_ns\n' > $(HANDOFF_TIMING)/clock_latency.tsv
+	@for level in $(PART) $(TOP); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    DESIGN=$$level BUILD=$(FLOW)/$$level FLOW_DIR=flow THREADS=$(HANDOFF_THREADS) CORNER=$$corner \
+	    SPEF=$(HANDOFF)/spef/$${level}_$$corner.spef OUT=$(HANDOFF_TIMING)/clock_latency.tsv \
+	    VIEW_SCRIPT=scripts/handoff/clock_latency.tcl \
+	      openroad -no_init -no_splash -exit scripts/handoff/session.tcl > $(HANDOFF_TIMING)/clock_latency_$${level}_$$corner.log 2>&1 \
+	      || { tail -n 5 $(HANDOFF_TIMING)/clock_latency_$${level}_$$corner.log; exit 1; }; \
+	  done; \
 	done
 	@column -t -s "$$(printf '\t')" $(HANDOFF_TIMING)/clock_latency.tsv
 

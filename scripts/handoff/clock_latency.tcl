@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 
-# The routed top as sign-off times it: functional SDC, propagated clocks and
+# A routed level as sign-off times it: functional SDC, propagated clocks and
 # the SPEF of the corner.
 set corner $::env(CORNER)
 read_stage 6_final.odb $corner
@@ -34,7 +34,7 @@ foreach clock [all_clocks] {
   }
   dict for {class times} $classes {
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    puts $stream [format "%s\t%s\t%s\t%d\t%.3f\t%.3f\t%.3f" $corner $name $class [llength $times] \
+    puts $stream [format "%s\t%s\t%s\t%s\t%d\t%.3f\t%.3f\t%.3f" $design $corner $name $class [llength $times] \
       [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
   }
 }
