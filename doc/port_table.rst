@@ -4,11 +4,20 @@ Quorn-FLD port table
 The sky130 reference is the same RTL as the SG13G2 block with only the memory and clock-gate wrappers swapped. It
 is synthesized at the old part's 100 MHz and timed with the reference SDC (constraints/reference/quorn_fld.sdc).
 This table lists every sky130 memory and clock-gate instance against its SG13G2 replacement, and every constraint of
-the reference SDC against the SG13G2 one, with the reason for each difference.
+the reference SDC against the final SG13G2 ones, with the reason for each difference.
+
+The instances were compared between the reference netlist that ``make reference`` writes (build/reference/quorn_fld.v)
+and the final netlists of run 014, ``6_final.v`` of the top (built at 9fbb631) and of the partition (built at
+1a1311d), as delivered in the hand-off. ``make check-port-table`` lists every memory and clock-gate cell of each by
+its wrapper's instance path and fails when a wrapper is in one netlist only. It found the same 18 memory wrappers
+and 97 clock-gate wrappers in both. The constraints were compared with constraints/quorn_fld.func.sdc and
+quorn_fld.shift.sdc, and with constraints/fld_part.func.sdc and fld_part.shift.sdc, all four as signed off in run
+014.
 
 Instance names are RTL hierarchy paths. The reference netlist is flat, so they appear there as prefixes of the
-flattened cell names (``u_part0.u_bank0.u_macro0.u_macro``). ``u_partN`` stands for each of ``u_part0`` to
-``u_part3``, so a row with it covers four instances.
+flattened cell names (``u_part0.u_bank0.u_macro0.u_macro``). The SG13G2 top keeps each partition as an instance of
+``fld_part``, so the same cell is ``u_bank0.u_macro0.u_macro`` in the partition's netlist under ``u_part0``.
+``u_partN`` stands for each of ``u_part0`` to ``u_part3``, so a row with it covers four instances.
 
 Memories
 --------
@@ -96,8 +105,8 @@ instance is ``u_cell`` in both, so every row has the same reason: the same gate,
      - 8
      - ``sky130_fd_sc_hd__sdlclkp_1``
      - ``sg13g2_slgcp_1``
-   * - ``u_partN.u_chan_table.g_entry[0].u_gate`` to ``g_entry[15].u_gate`` (``CHANS`` = 16)
-     - 64
+   * - ``u_partN.u_chan_table.g_entry[0].u_gate`` to ``g_entry[7].u_gate`` (``CHANS`` = 8)
+     - 32
      - ``sky130_fd_sc_hd__sdlclkp_1``
      - ``sg13g2_slgcp_1``
    * - ``u_partN.u_drain.u_gate``
@@ -139,14 +148,16 @@ instance is ``u_cell`` in both, so every row has the same reason: the same gate,
      - ``sky130_fd_sc_hd__sdlclkp_1``
      - ``sg13g2_slgcp_1``
 
-The 129 gates are all found in the reference netlist, so synthesis removed none.
+The 97 gates are in both netlists, 64 of them in the partitions and 33 in the top, so neither synthesis nor the
+SG13G2 flow removed, merged or cloned one. An earlier issue of this table counted 129, at ``CHANS`` = 16.
 
 Constraints
 -----------
 
 The reference SDC is written for this port from the SG13G2 budgets. A budget that is a share of the core period
 keeps its share at 10 ns, and a budget against the APB clock or an outside load keeps its value. The reference is
-timed in functional mode only, on the flat synthesized netlist with ideal clocks.
+timed in functional mode only, on the flat netlist buffered with the library's wire-load model, with ideal clocks.
+The SG13G2 rows give the top's SDC unless they name the partition's.
 
 .. list-table::
    :header-rows: 1
@@ -184,6 +195,12 @@ timed in functional mode only, on the flat synthesized netlist with ideal clocks
      - set_max_delay 10.0 without clock latency, no hold check
      - set_max_delay 8.695 without clock latency, no hold check
      - Each crossing is bounded by one core period on both parts.
+   * - reset into the other domain (``rst_n`` to ``clk_apb``, ``apb_rst_n`` to ``clk_core``)
+     - no exception, timed between the clock edges
+     - set_max_delay 17.39 ns (two core periods) without clock latency
+     - The reference's 10 ns and 20 ns clocks share edges every 20 ns, so the tool times these paths at their
+       nearest edges, which is no easier than the bound. 8.695 ns and 20 ns have no common period, so the SG13G2
+       SDC states the bound: the reference edge at most one period late, and one period for the path.
    * - drivers
      - ``sky130_fd_sc_hd__buf_8`` on clocks, ``sky130_fd_sc_hd__buf_4`` on other inputs
      - ``sg13g2_buf_8`` on clocks, ``sg13g2_buf_4`` on other inputs
@@ -228,10 +245,31 @@ timed in functional mode only, on the flat synthesized netlist with ideal clocks
      - 0.04 ns at address and mask, from the macro's Liberty
      - the SG13G2 macros' own Liberty limits
      - Neither SDC adds a limit. The reference counts its violations and has no layout to repair them.
-   * - partition constraints (fld_part.func.sdc, fld_part.shift.sdc)
+   * - scan shift
      - none
-     - budgets at the partition pins
-     - The reference is synthesized flat and timed from the top, so the partition pins are internal nets.
+     - both clocks at 40 ns, every top port 10 ns in and out; the partition's sample, reset and test ports 12.5 ns
+       and its spine ports 20 ns
+     - The reference netlist has no scan chains.
+   * - partition samples (``smp_*`` in, ``smp_ready`` out)
+     - none
+     - 4.0 ns in and out, minimum −0.5 ns in and −0.3 ns on ``smp_ready``
+     - The reference is synthesized flat and timed from the top, so the partition pins are internal nets. The
+       top's 3.5 ns at the die edge leaves 0.5 ns for the wire to the partition. The top clocks the partition
+       about 0.4 ns after its own registers at fast, and the top's output hold at ``smp_ready[3]`` read −0.05 ns,
+       so the partition takes those hold margins.
+   * - partition spine (``seed_*``, ``cfg_*``, ``drn_*``, ``sts_*``)
+     - none
+     - 4.35 ns in and out
+     - Internal nets in the reference. Half the core period, registered on both sides of the boundary.
+   * - partition reset and test (``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``)
+     - none
+     - 6.5 ns in and out
+     - Internal nets in the reference. These ports are not registered at the boundary.
+   * - partition drivers and loads
+     - none
+     - ``sg13g2_buf_8`` on ``clk``, ``sg13g2_buf_4`` on inputs, 10 fF; none in the timing view
+     - The timing view is written without drivers, because the model would count the driving cell into every arc
+       and the top applies its own.
    * - corners
      - sky130_fd_sc_hd tt_025C_1v80, ss_100C_1v60 and ff_n40C_1v95, SRAM TT_1p8V_25C at each
      - slow, typical and fast for cells and macros
