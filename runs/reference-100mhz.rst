@@ -4,9 +4,16 @@ Reference: sky130 at 100 MHz
 The sky130 reference is the block's RTL with the wrappers of rtl/sky130/ in place of rtl/sg13g2/, built and checked
 with ``make reference reference-sim``. Yosys synthesizes it flat at 10 ns on
 ``sky130_fd_sc_hd`` ss_100C_1v60. OpenROAD then buffers the unplaced netlist with the library's wire-load model,
-and OpenSTA times it at tt, ss and ff with the reference SDC. The SRAM has a typical view only, which is read at
-every corner, so every figure on an SRAM arc is an estimate. The testbench then runs on the buffered netlist in
-Verilator at a 10 ns core clock.
+and OpenSTA times it at tt, ss and ff with the reference SDC and estimates its power. The SRAM has a typical view
+only, which is read at every corner, so every figure on an SRAM arc or of the SRAM's power is an estimate. The
+testbench then runs on the buffered netlist in Verilator at a 10 ns core clock.
+
+The last rebuild ran on the frozen RTL (commit 216dc6b, no file under rtl/ or designs/ changed since). The design
+description lists 33 files, and the reference takes the same list with its three rtl/sg13g2/ entries replaced by
+rtl/sky130/ (``REFERENCE_FILES`` in mk/reference.mk, as printed in the build log). The three sky130 wrappers have
+module headers equal to their SG13G2 counterparts. ``make reference REFERENCE_THREADS=3`` rebuilt synthesis,
+buffering, timing and power in 5 min, and ``make reference-sim REFERENCE_THREADS=3`` ran the bench in 11 min. The
+synthesized and the buffered netlist came out identical in two rebuilds.
 
 Results
 -------
@@ -17,11 +24,11 @@ Results
    * - item
      - value
    * - cells after synthesis
-     - 55,236
+     - 53,373
    * - cells after buffering
-     - 63,238 (7,951 buffers, 1,304 inverters, 12,998 flops, 129 clock gates, 20 macros)
+     - 60,774 (7,344 buffers, 1,284 inverters, 11,718 flops, 97 clock gates, 20 macros)
    * - area
-     - 6.35 mm², of which 5.69 mm² macros and 0.66 mm² cells
+     - 6.30 mm², of which 5.69 mm² macros and 0.61 mm² cells
 
 .. list-table:: Timing at 100 MHz, ideal clocks, wire-load model
    :header-rows: 1
@@ -34,26 +41,61 @@ Results
      - SRAM read to capture flop (ns, estimate)
      - SRAM inputs, setup and hold (ns, estimate)
    * - tt_025C_1v80
-     - +2.659
+     - +2.726
      - 0
      - 0
      - -0.328
      - +3.873
-     - +7.736, +0.365
+     - +7.681, +0.365
    * - ss_100C_1v60
-     - -3.411
-     - -333.3
-     - 508
+     - -3.001
+     - -285.1
+     - 277
      - -0.639
      - +3.318
-     - +5.762, +0.731
+     - +5.836, +0.732
    * - ff_n40C_1v95
-     - +3.541
+     - +3.548
      - 0
      - 0
      - -0.222
      - +4.067
-     - +8.429, +0.232
+     - +8.425, +0.232
+
+.. list-table:: Power at 100 MHz, default activity (mW, every figure an estimate)
+   :header-rows: 1
+
+   * - corner
+     - sequential
+     - combinational
+     - clock
+     - SRAM macros
+     - total
+   * - tt_025C_1v80
+     - 32.98
+     - 4.15
+     - 1.69
+     - 100.33
+     - 139.14
+   * - ss_100C_1v60
+     - 26.66
+     - 3.46
+     - 1.25
+     - 100.33
+     - 131.69
+   * - ff_n40C_1v95
+     - 38.17
+     - 4.81
+     - 2.10
+     - 100.33
+     - 145.39
+
+No workload trace exists for the flat reference netlist, so the power is OpenSTA's ``report_power`` with a default
+activity (flow/reference/power.tcl): every data input toggles 0.1 times a clock period with a duty of 0.5, the tool
+propagates that through logic and registers, and the clocks toggle at every edge. The SRAM's power comes from its
+typical view at every corner and is the same 100.33 mW at each. The wires are the wire-load model's. These figures
+show the split between macros and logic, and are not comparable with the SG13G2 sign-off power, which is measured
+on the workload.
 
 .. list-table:: Testbench runs on the reference netlist, 10 ns core clock, random start
    :header-rows: 1
@@ -63,56 +105,58 @@ Results
      - core cycles
    * - test=workload
      - pass, ``FIGURE sample_rate_msps 400.0``
-     - 16,208
-   * - test=loop
+     - 14,288
+   * - test=loop, case=loop+edges
      - pass
-     - 19,074
+     - 45,002
    * - test=average
      - pass
-     - 23,650
+     - 21,346
    * - test=commit_table
      - pass
-     - 32,831
-   * - test=errors
+     - 31,463
+   * - test=errors, case=errors+tail, ready=tail, pause=blocks
      - pass
-     - 11,072
-   * - test=saturate
+     - 39,618
+   * - test=saturate, case=saturate+quant
      - pass
-     - 12,878
+     - 31,468
    * - test=restart
      - pass
-     - 18,826
+     - 16,778
    * - test=backpressure, case=stall
      - pass
-     - 241,873
+     - 212,031
    * - test=reset_core, case=after_reset
      - pass
-     - 75,481
+     - 63,179
    * - test=reset_apb, case=after_reset
      - pass
-     - 38,662
+     - 34,566
    * - test=reset_both, case=after_reset
      - pass
-     - 47,865
+     - 41,722
    * - test=reset_random, case=after_reset, seed=7
      - pass
-     - 63,125
+     - 50,867
 
 The sample rate is four samples a cycle at 100 MHz, as expected for the old part's clock.
 
-The reference meets 100 MHz at tt and ff and misses it at ss. The failing endpoints at ss are spread over the
-pipeline rather than on one path: the detector (147 endpoints, worst -2.24 ns), the accumulate lanes of both banks
-(243, worst -1.65 ns), the predictor's 48-bit phase add (16, worst -3.41 ns) and the merger's lanes (worst
--2.44 ns). The RTL is pipelined for SG13G2 at its slow corner, and sky130 cells at 1.60 V and 100 C are slower, so
-no mapping change closes ss. Every hold miss starts at an input port with a 0 ns minimum delay and ideal clocks:
-``thru_in`` into its first stage (288 endpoints at tt and ff) and the removal checks of ``rst_n`` and ``apb_rst_n``
-at their synchronizers (8 at every corner). Register-to-register and SRAM hold paths meet at every corner.
+The reference meets 100 MHz at tt and ff and misses it at ss. The 277 failing endpoints at ss are spread over the
+pipeline rather than on one path, and none of them crosses an SRAM arc: the predictor's 48-bit phase add (16 endpoints, worst -3.00 ns), the average
+frame counter (32, worst -3.00 ns), the merger's lanes and collect registers (28, worst -2.99 ns), the detector
+and its Stokes registers in each partition (168, worst -2.15 ns), the accumulate lanes of bank 1 (24, worst
+-0.39 ns) and the register file's block counter (7, worst -0.004 ns). The RTL is pipelined for SG13G2 at its slow
+corner, and sky130 cells at 1.60 V and 100 C are slower, so no mapping change closes ss. Every hold miss starts at
+an input port with a 0 ns minimum delay and ideal clocks: ``thru_in`` into its first stage (288 endpoints at tt and
+ff) and the removal checks of ``rst_n`` and ``apb_rst_n`` at their synchronizers (8 at every corner).
+Register-to-register and SRAM hold paths meet at every corner.
 
 ::
 
-   setup_wns -3.411
-   setup_violations 508
-   hold_violations 296
+   setup_wns -3.001
+   setup_violations 277
+   hold_violations 8
    max_slew_violations 324
 
 The 324 slew violations are the SRAM address pins against the macro's 0.04 ns limit. The 4 unclocked register
@@ -132,7 +176,7 @@ pins, so no figure meant anything:
 
 ``repair_design`` of the resizer found the fanout violations but left them on an unplaced netlist.
 With ``-pre_placement`` it built the buffer trees, and ``repair_timing -setup`` followed. The mapping was then
-changed twice. These steps ran on the RTL of their time, so the last row is not comparable to the others.
+changed twice. These steps ran on the RTL of their time, so the last two rows are not comparable to the others.
 
 .. list-table:: Setup WNS (ns) by step
    :header-rows: 1
@@ -152,9 +196,12 @@ changed twice. These steps ran on the RTL of their time, so the last row is not 
    * - mapping and repair on the ss Liberty
      - +2.542
      - -3.261
-   * - final run, current RTL
+   * - run on the RTL with ``CHANS`` = 16
      - +2.659
      - -3.411
+   * - rebuild on the frozen RTL, ``CHANS`` = 8
+     - +2.726
+     - -3.001
 
 An ABC script with SOP balancing (``&syn2``, ``&if -g``) was also tried and made ss worse (-5.18 ns), so the
 default script stays.
@@ -212,4 +259,4 @@ Not checked
 - No equivalence check between the reference netlist and the RTL. The testbench runs are the only evidence.
 - The netlist runs are two-state, from one random start (``+verilator+seed+1``). No four-state or all-ones start
   was run.
-- No power figure.
+- Power has no workload activity: the figures rest on a default input activity and on the SRAM's typical view.

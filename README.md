@@ -43,7 +43,7 @@ off at 0d9750e, the top built at 9fbb631 and signed off at d5d9bd4. The RTL is f
 | outline | rectangular, near 4:3 | 3,300.96 x 2,475.9 um die (4:3), 3,260.64 x 2,438.1 um core | run 014, floorplan check |
 | flat utilization at the floorplan | 52% | 52.05% | run 014, floorplan check |
 | channels between partitions | at most 40 um | 37.8 um | runs/008-outline-at-rtl-freeze.rst |
-| sky130 reference at 100 MHz | netlist passes the top testbench | 12 of 12 runs pass; meets tt and ff, misses ss by 3.41 ns (estimate) | runs/reference-100mhz.rst |
+| sky130 reference at 100 MHz | netlist passes the top testbench | 12 of 12 runs pass; meets tt and ff, misses ss by 3.00 ns on no SRAM arc; 139 mW at tt with a default activity (estimate) | runs/reference-100mhz.rst |
 
 Open items:
 
@@ -60,6 +60,9 @@ Open items:
   flushed by the clock edges of any reset of the specified length, bit 19 of the counter changes only at its full
   count of 2^32 - 1 drops, and the clear bit changes only the order of the bins cleared. This reading is not a
   proof, and the test for the scan-mode case has not been run to the end.
+- The hand-off's Liberty models are written without OCV derates, and their input setup and hold requirements lie
+  up to 0.31 ns (top) and 0.22 ns (partition) below the routed levels' at slow, against a 50 ps bound
+  (integration notes, section Port budgets).
 - The flow's extraction is OpenROAD's with the kit's nominal rules, scaled as `signoff` scales it; no other
   extractor was compared.
 - The bench cannot place a table or counter write in the exact cycle of the matching event, and scan shift is
@@ -79,7 +82,10 @@ KLayout, Python 3 with NumPy, and the IHP SG13G2 and sky130 PDKs under `$PDK_ROO
 | `make cases`, `make model-test` | regenerate tests/cases from the reference model, and its self-check |
 | `make part-place`, `make top-place` | each level's flow through global placement |
 | `make part-gds`, `make top-gds` | each level through clock tree, routing, ECO, fill and GDS |
-| `make part-abstract`, `make top-abstract`, `make handoff` | each level's LEF and timing views; every view in build/handoff |
+| `make part-abstract`, `make top-abstract` | each level's LEF and timing views |
+| `make handoff` | every signed-off view of both levels in build/handoff with a manifest; fails on a view not from the signed-off database |
+| `make check-handoff-timing`, `make handoff-clock-latency` | the hand-off's timing models against the routed levels per port group; each level's clock insertion delay |
+| `make check-port-table` | every memory and clock-gate wrapper of the sky130 reference against the final netlists |
 | `make signoff` | both levels from the RTL to GDS, `signoff` on each, then the own layout checks (run 014 ran these steps one by one; the target has not yet run as one command) |
 | `make check-floorplan-part`, `make check-floorplan-top` | floorplan and scan targets of a placed level |
 | `make check-scan`, `make check-x` | scan shift through every chain, four-state run of the RTL |
