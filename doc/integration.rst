@@ -243,6 +243,11 @@ sessions (``HANDOFF_OCV=0``) the partition agrees within 47 ps on outputs and 26
 arcs are scalar, because the models are written without drivers, and a ``sg13g2_buf_4`` on the 0.16 pF port net
 gives a 0.26 ns edge there. This is the likely cause, but we have not proved it.
 
+The check also stops on a view that it cannot read. A copy of the hand-off with the partition's slow Liberty cut
+short ended the model session with ``[ERROR STA-0164] ... line 729, syntax error`` and the check with
+``FAIL fld_part slow: no build/tmp/handoff_timing_bad/fld_part_slow.model.tsv``. With the derates out of both
+sessions the partition passes the bound at every corner, so the bound can be met.
+
 Until the models carry the derates, the chip must add 0.32 ns to every input setup and hold requirement of the top
 at slow (0.19 ns at typ, 0.13 ns at fast), or time the block from its netlist and SPEF.
 
