@@ -100,7 +100,7 @@ Clocks
 ------
 
 ``clk`` (``clk_core``, 115 MHz) and ``apb_clk`` (``clk_apb``, 50 MHz) are asynchronous. The block has its own
-trees, and the chip delivers each clock to its pin with a sharp edge. The insertion delay below is from the pin to
+trees, and its SDCs assume an ``sg13g2_buf_8`` driving each clock pin. The insertion delay below is from the pin to
 the clock pins of the sinks, midway between early and late arrival, measured on the routed databases with the
 hand-off's SPEF and the functional SDC (``make handoff-clock-latency``). A partition's registers are clocked at its
 ``clk`` pin's arrival plus its own tree, which its timing view gives as a clock tree path.
@@ -149,11 +149,13 @@ Every port delay in both levels' SDCs counts from the mean clock arrival at the 
 (``at_mean_arrival``). Sign-off's sdc.tcl takes every register clock pin of the level except those of block
 instances, so the memories and, at the top, the partitions are left out. It then names as reference pin the
 register whose latency lies nearest that mean at every corner. At the top that mean is 3.005 ns after the edge at
-``clk`` at slow, 1.934 ns at typ and 1.353 ns at fast, and 0.419, 0.269 and 0.187 ns after the edge at ``apb_clk``.
-The partition's budgets count from its own mean, 1.439, 0.930 and 0.645 ns after the edge at its
-``clk`` pin. A 3.5 ns input budget on ``smp_data`` therefore lets the data arrive up to 3.5 ns after the clock reaches the
-block's average register, 6.5 ns after the edge at the pin at slow. A chip whose own launching and capturing flops
-are clocked at that mean latency sees the budgets as they stand.
+``clk`` at slow, 1.934 ns at typ and 1.353 ns at fast, and 0.419, 0.269 and 0.187 ns after the edge at ``apb_clk``,
+on the hand-off's SPEF. Sign-off's own extraction gave 3.003 ns at slow (run 014 record, clock levels). The
+partition's budgets count from its own mean, 1.439, 0.930 and 0.645 ns after the edge at its ``clk`` pin.
+
+A 3.5 ns input budget on ``smp_data`` lets the data arrive up to 3.5 ns after the clock reaches the block's average
+register, which is 6.5 ns after the edge at the pin at slow. A chip whose own launching and capturing flops are
+clocked at that mean latency sees the budgets as they stand.
 
 .. list-table:: Top port budgets (constraints/quorn_fld.func.sdc; minimum delays 0 ns)
    :header-rows: 1
@@ -214,7 +216,7 @@ The check fails on run 014. Clock-to-output delays agree within 54 ps, but the m
      - −0.217
      - −0.126
      - −0.081
-     - ``smp_data[7]``
+     - ``smp_data[7]``, ``seed_dphi[18]``
    * - partition, clock to output
      - −0.054
      - −0.027
@@ -229,12 +231,12 @@ The check fails on run 014. Clock-to-output delays agree within 54 ps, but the m
      - −0.311
      - −0.184
      - −0.119
-     - ``thru_in[172]``
+     - ``thru_in[172]``, ``thru_in[161]``
    * - top, clock to output
      - +0.022
      - +0.014
      - +0.009
-     - ``apb_prdata``
+     - ``apb_prdata[0]``, ``apb_prdata[13]``
 
 build/handoff_timing/summary.tsv lists every port group. The models are written without the OCV derates, and the
 chip's derate on the model's cells does not reach its setup and hold arcs. With the derates left out of both
@@ -248,7 +250,7 @@ short ended the model session with ``[ERROR STA-0164] ... line 729, syntax error
 ``FAIL fld_part slow: no build/tmp/handoff_timing_bad/fld_part_slow.model.tsv``. With the derates out of both
 sessions the partition passes the bound at every corner, so the bound can be met.
 
-Until the models carry the derates, the chip must add 0.32 ns to every input setup and hold requirement of the top
+Until the models carry the derates, the chip should add 0.32 ns to every input setup and hold requirement of the top
 at slow (0.19 ns at typ, 0.13 ns at fast), or time the block from its netlist and SPEF.
 
 Ports and layers
