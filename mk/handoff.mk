@@ -1,6 +1,8 @@
 ## handoff                    both levels' GDS, LEF, Liberty, netlist, SPEF and SDC in build/handoff, with a manifest;
 ##                            builds nothing, and fails on a missing view or one not from the signed-off database
 ## check-handoff-timing       the hand-off's Liberty models against the routed levels, port group by port group
+## handoff-clock-latency      each level's clock insertion delay per corner, on its routed database
+## check-port-table           the sky130 reference's memory and clock-gate wrappers against the final netlists
 
 HANDOFF := build/handoff
 HANDOFF_THREADS := 3
