@@ -243,7 +243,7 @@ chip's derate on the model's cells does not reach its setup and hold arcs. With 
 sessions (``HANDOFF_OCV=0``) the partition agrees within 47 ps on outputs and 26 ps on inputs, and the top within
 22 ps on outputs. Top inputs still differ by up to 0.175 ns at slow (``thru_in[172]``, ``scan_in[11]``), the model
 giving the larger setup and the smaller hold requirement, as if its path from the port were about 0.2 ns longer.
-Both ports drive a 0.16 pF net. Their constraint arcs are scalar, because the models are written without drivers,
+The port net of ``thru_in[172]`` carries 0.16 pF. The constraint arcs are scalar, because the models are written without drivers,
 but with the input drivers also left out of both sessions the two ports differ by up to 0.26 ns, so the drivers are
 not the cause. The cause is open.
 
