@@ -238,14 +238,14 @@ The check fails on run 014. Clock-to-output delays agree within 54 ps, but the m
      - +0.009
      - ``apb_prdata[0]``, ``apb_prdata[13]``
 
-build/handoff_timing/summary.tsv lists every port group. The models are written without the OCV derates, and the
-chip's derate on the model's cells does not reach its setup and hold arcs. With the derates left out of both sessions
-(``HANDOFF_OCV=0``) the partition agrees within 47 ps on outputs and 26 ps on inputs, and the top within 22 ps on
-outputs. Top inputs still differ by up to 0.175 ns at slow (``thru_in[172]``, ``scan_in[11]``), the model giving the
-larger setup and the smaller hold requirement, as if its path from the port were about 0.2 ns longer. The port net of
-``thru_in[172]`` carries 0.16 pF. The constraint arcs are scalar, because the models are written without drivers, but
-with the input drivers also left out of both sessions the two ports differ by up to 0.26 ns, so the drivers are not
-the cause. The cause is open.
+build/handoff_timing/summary.tsv lists every port group. The models carry no OCV derate, although the functional SDC
+read when they are written sets one, and the chip's derate on the model's cells does not reach its setup and hold
+arcs. With the derates left out of both sessions (``HANDOFF_OCV=0``) the partition agrees within 47 ps on outputs and
+26 ps on inputs, and the top within 22 ps on outputs. Top inputs still differ by up to 0.175 ns at slow
+(``thru_in[172]``, ``scan_in[11]``), the model giving the larger setup and the smaller hold requirement, as if its
+path from the port were about 0.2 ns longer. The port net of ``thru_in[172]`` carries 0.16 pF. The constraint arcs
+are scalar, because the models are written without drivers, but with the input drivers also left out of both sessions
+the two ports differ by up to 0.26 ns, so the drivers are not the cause. The cause is open.
 
 The check also stops on a view that it cannot read. A copy of the hand-off with the partition's slow Liberty cut
 short ended the model session with ``[ERROR STA-0164] ... line 729, syntax error`` and the check with
