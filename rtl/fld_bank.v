@@ -100,6 +100,7 @@ module fld_bank (
 
   sram_2p_512x32 u_macro0 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .scan_mode (scan_mode),
     .wr_en     (write),
     .wr_addr   (write_bin),
@@ -111,6 +112,7 @@ module fld_bank (
 
   sram_2p_512x32 u_macro1 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .scan_mode (scan_mode),
     .wr_en     (write),
     .wr_addr   (write_bin),

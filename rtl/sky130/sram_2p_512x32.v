@@ -1,6 +1,7 @@
 // Profile memory of 512 words of 32 bits, written on port A and read on port B.
 module sram_2p_512x32 (
   input  wire        clk,
+  input  wire        rst_n,         // synchronized reset, checks only
   input  wire        scan_mode,
   input  wire        wr_en,
   input  wire [8:0]  wr_addr,
@@ -16,14 +17,24 @@ module sram_2p_512x32 (
 
   reg        rd_pending;
   reg [31:0] rd_hold;
+  reg        reset_seen = 1'b0;
 
   assign wr_active = wr_en & ~scan_mode;
   assign rd_active = rd_en & ~scan_mode;
 
   // The macro has no conflict handling: a word written on port 0 and read on
   // port 1 at one edge reads undefined data, so the loop must never issue it.
+  // The check starts at the edge after one that saw the reset low and then
+  // stays on, because before that the ports follow a power-up state that no
+  // reset has cleared. The flag's initial value is for simulation, and
+  // synthesis drops it with the assertion.
   always @(posedge clk) begin
-    assert (!(wr_active && rd_active && wr_addr == rd_addr));
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen) begin
+      assert (!(wr_active && rd_active && wr_addr == rd_addr));
+    end
   end
 
   // Both ports register their inputs on the rising edge and act on the
