@@ -69,7 +69,8 @@ read at the next edge. The differences lie inside the wrappers.
   (4.5 ns at 100 MHz). On SG13G2 they have the period less 6.62 ns at the slow corner (2.08 ns at 115 MHz before
   uncertainty and OCV). Every read is captured at the next rising edge on both parts, so the accumulate loop keeps its four edges.
 - A word written on one port and read on the other at the same edge reads undefined data on both macros. The
-  sky130 macro does both at the same falling edge. Both two-port wrappers keep the assertion against it.
+  sky130 macro does both at the same falling edge. Both two-port wrappers keep the assertion against it, and
+  both take the partition's synchronized reset on ``rst_n``, which only the assertion uses.
 - With ``scan_mode`` high both wrappers hold every select inactive.
 - The sky130 macro has no BIST or delay pins, so nothing is tied there. The SG13G2 wrappers tie BIST inputs
   inactive and ``A_DLY`` and ``B_DLY`` high.

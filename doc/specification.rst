@@ -63,7 +63,10 @@ A read at edge k cannot see the writes of the three operations before it, so the
 write register (operation k−1), two history registers (k−2 and k−3) and the read data. The compare is made a cycle
 ahead, so the add cycle holds only the mux and the adder. On any hit the port B read is suppressed, because the
 macro has no conflict handling and operation k−3 writes the same word at the edge at which k would read it. The
-``sram_2p_512x32`` wrapper asserts that no word is written on port A and read on port B at one edge.
+``sram_2p_512x32`` wrapper asserts that no word is written on port A and read on port B at one edge. The
+assertion is checked in every cycle from the edge after the first one that sees the partition's synchronized reset
+low, which the wrapper takes on its ``rst_n`` input for this alone. Before that, a simulation from a random or
+all-ones start drives the ports from state that no reset has cleared.
 
 Each operation carries its bank bit, and forwarding is only between operations of the same bank. The forwarding
 valid bits of a bank are cleared when it stops accumulating, before its slices are gated, so a frozen history
