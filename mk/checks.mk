@@ -1,5 +1,6 @@
 ## check-scan                 scan shift through every chain of both levels (SCAN_STAGE=3_place or 3_2_stitch)
 ## check-x                    four-state run of the RTL with no unknown output after reset
+## check-collision            loop case on a copy without the read suppression: the same-word assertion must fire
 
 CHECKS := build/checks
 SCAN_STAGE ?= 3_place
@@ -22,3 +23,8 @@ check-scan-top: check-scan-part
 .PHONY: check-x
 check-x:
 	python3 scripts/xcheck/xcheck.py --out $(CHECKS)/xcheck/rtl
+
+# SAME-WORD ASSERTION
+.PHONY: check-collision
+check-collision:
+	python3 scripts/collision/collision.py --out $(CHECKS)/collision
