@@ -20,7 +20,8 @@ Each row gives the failing case, its severity, the fix now in the design and the
      - serious
      - The port B read is suppressed on any forwarding hit, and the memory wrapper asserts that no word is written
        and read at one edge.
-     - bench run ``test=loop`` (one bin, period 2 and 3, assertion on)
+     - bench run ``test=loop`` (one bin, period 2 and 3, assertion on), and ``make check-collision``, in which
+       the same run without the read suppression must stop on the assertion
    * - 2
      - A top-side flop on the sample handshake makes ready a cycle late, and a room flag four cycles stale lets the
        predictor push five seeds into a two-entry queue.
