@@ -30,12 +30,13 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 
 # Samples, west
-# The samples come straight from the die's west edge, where the top has no
-# rows for delay cells. At the fast corner the top clocks the partition about
-# 0.4 ns after its own registers, so the partition takes that hold margin.
-# smp_ready runs the other way on the same kind of net, and the top's output
-# hold at smp_ready[3] read -0.05 ns at slow on the routed top, so the
-# partition holds it 0.3 ns longer.
+# The top takes 3.5 ns at the die edge and drives each sample into the
+# partition from one buffer in its strip beside the west edge, so 0.5 ns is
+# left for that buffer and its wires. At the fast corner the top clocks the
+# partition about 0.4 ns after its own registers, so the partition takes that
+# hold margin. smp_ready runs the other way through one buffer of the strip,
+# and the top's output hold at smp_ready[3] read -0.05 ns at slow on a routed
+# top without the strip, so the partition holds it 0.3 ns longer.
 set samples_in [get_ports {smp_valid smp_data[*] smp_chan[*] smp_last}]
 set_input_delay {*}$core -max 4.0 $samples_in
 set_input_delay {*}$core -min -0.5 $samples_in

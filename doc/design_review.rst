@@ -26,7 +26,8 @@ Each row gives the failing case, its severity, the fix now in the design and the
      - A top-side flop on the sample handshake makes ready a cycle late, and a room flag four cycles stale lets the
        predictor push five seeds into a two-entry queue.
      - serious
-     - Sample ports run straight to each partition's skid buffer, and seeds use two credits per partition.
+     - Sample ports run through one buffer each and no flop to each partition's skid buffer, and seeds use two
+       credits per partition.
      - bench run ``test=backpressure``, with and without ``case=stall`` (every sample counted through stalls)
    * - 3
      - A core reset after an odd number of APB accesses leaves the toggles unequal, so the core replays the last
@@ -59,8 +60,8 @@ Each row gives the failing case, its severity, the fix now in the design and the
    * - 7
      - The spine cannot hold the macro stack, the corridor and the framer side by side.
      - serious
-     - A 250 um corridor on the spine's west side, long control nets on TopMetal1, the framer south of the macros
-       and 10 um halos.
+     - A corridor of about 240 um on the spine's west side, long control nets on TopMetal1, the framer south of
+       the macros and 10 um halos.
      - top-level global route with no overflow (runs 012 and 014)
    * - 8
      - The partition height leaves at most 130 um for the band and halos, and moved with the cell estimate.

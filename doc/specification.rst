@@ -148,8 +148,9 @@ Floorplan
 ---------
 
 Data flows from west to east and the spectrometer bus from north to south. The four partitions are horizontal strips
-stacked on the west side. Each touches the west edge for its samples and the spine for its seeds, configuration,
-drains and status. The spine on the east side holds all top logic, the two average macros and the spectrometer bus.
+stacked on the west side. Each faces the west edge for its samples and touches the spine for its seeds,
+configuration, drains and status. Between the core's west edge and the partitions a strip of top rows holds one
+buffer for every sample port. The spine on the east side holds all top logic, the two average macros and the spectrometer bus.
 
 The outline follows from the synthesized netlists. The die is 4:3, its core holds the flat cell and macro area at
 52%, and the four partitions share the core's height. The areas are those after scan replacement, without mapping
@@ -191,11 +192,14 @@ buffers.
    * - accumulate band
      - 578.34 − 2 x 219.77 (macro rows) − 2 x 10 (halos)
      - 118.8 um
+   * - sample strip
+     - 10.08 (rows for the sample ports' buffers) + 10 (partition halo)
+     - 20.16 um
    * - spine width
-     - 250.08 (corridor) + 784.48 (macro) + 2 x 10 (halos), on the site grid
-     - 1,055.04 um
+     - 239.6 (corridor) + 10 (halo) + 784.48 (macro), the macros ending 0.8 um inside the core's east edge
+     - 1,034.88 um
    * - partition width
-     - 3,260.64 (core) − 40.32 (channel to the spine) − 1,055.04
+     - 3,260.64 (core) − 20.16 (sample strip) − 40.32 (channel to the spine) − 1,034.88
      - 2,165.28 um
 
 The plan's first estimate held the partition at 560 um and took 1.16 mm² of cells. The synthesized cells take about
@@ -218,7 +222,7 @@ pins facing down, and bank 1 is below in FS orientation with its pins facing up.
 the four accumulate slices, bit-sliced under the data pins, because each macro spreads its data pins over its 685 um
 edge and keeps address and control pins in the middle. The front end fills the west part of the strip.
 
-In the spine a corridor of about 250 um runs the full height along its west side. It carries the spectrometer bus
+In the spine a corridor of about 240 um runs the full height along its west side. It carries the spectrometer bus
 on vertical layers with its two stages at about one third and two thirds of the height, and the drain, seed,
 configuration and status buses between the partitions and the middle of the spine. The long north-south control
 nets run on TopMetal1. The two 512x64 macros sit east of the corridor at mid-height with their pins facing each
@@ -264,8 +268,9 @@ from the port budgets. The port registers must instead stay within 300 ps (500 p
 not moved to short unbalanced branches.
 
 The partition's ports have budgets of their own, which its sign-off configuration holds and its SDC applies, each
-counted from the partition's mean clock arrival. The sample ports, which the top runs straight from the die's west
-edge to the partition's, get 4.0 ns in and out, and the top's 3.5 ns at the die edge leaves 0.5 ns for that wire.
+counted from the partition's mean clock arrival. The sample ports, which the top drives through one buffer each in
+the strip at the die's west edge, get 4.0 ns in and out, and the top's 3.5 ns at the die edge leaves 0.5 ns for
+that buffer and its wires.
 At the fast corner the top clocks the partition about 0.4 ns after its own registers, so the sample inputs carry a
 minimum input delay of −0.5 ns and the partition takes that hold margin. The spine ports (seed, configuration, drain
 and status) get 4.35 ns, half the core period, and the reset and test ports 6.5 ns. In scan shift the spine ports

@@ -99,29 +99,6 @@ proc read_flow_constraints {} {
   if {[info exists flow_max_slew]} { set_max_transition $flow_max_slew [current_design] }
 }
 
-# A net from a port straight to partition pins a few microns away gets no
-# cell of this level. The partition buffers and repairs it behind its pins,
-# and there are no rows between its edge and the die's. Longer direct nets,
-# such as the scan chains' ports, are buffered as usual.
-proc direct_nets {} {
-  set block [ord::get_db_block]
-  set reach [expr {100 * [$block getDbUnitsPerMicron]}]
-  set nets {}
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] == 0 || [llength [$bterm getBPins]] == 0} continue
-    set port [[lindex [$bterm getBPins] 0] getBBox]
-    set direct 1
-    foreach iterm [$net getITerms] {
-      set pin [$iterm getBBox]
-      set distance [expr {abs([$pin xMin] - [$port xMin]) + abs([$pin yMin] - [$port yMin])}]
-      if {![[[$iterm getInst] getMaster] isBlock] || $distance > $reach} { set direct 0 }
-    }
-    if {$direct} { lappend nets [get_nets [$net getName]] }
-  }
-  return $nets
-}
-
 proc check_constraints {} {
   utl::teeStringBegin
   check_setup -verbose
@@ -280,6 +257,8 @@ proc read_corner_spefs {prefix corners} {
 # values are set again after. Timing was updated just before, so the case
 # values read here are current.
 proc repair_design_all {args} {
+  global repair_margins
+  if {[info exists repair_margins]} { lappend args {*}$repair_margins }
   sta::worst_slack_cmd max
   set held {}
   foreach port [all_inputs] {

@@ -14,8 +14,6 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_flow_constraints
 set_dont_use $dont_use
-set direct [direct_nets]
-if {[llength $direct]} { set_dont_touch $direct }
 
 # The route stage's extraction, a SPEF a corner with sign-off's scaling of
 # the nominal rules, is read for each corner. The placement estimate is made
@@ -55,17 +53,16 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # INPUT PORTS
-# Every data input port meets a buffer first. Ports that drive only buffers,
-# delay cells, blocks and antenna diodes, clock ports, ports held by case
-# analysis and direct nets are left as they are.
+# Every data input port meets a buffer first, partition pins included. Ports
+# that drive only buffers, delay cells and antenna diodes, clock ports and
+# ports held by case analysis are left as they are.
 set clock_sources {}
 foreach clock [all_clocks] { foreach source [get_property $clock sources] { lappend clock_sources [get_full_name $source] } }
-set direct_names [lmap net $direct { get_full_name $net }]
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getName] in $clock_sources || [$net getName] in $direct_names} continue
+  if {$net eq "NULL" || [$bterm getName] in $clock_sources} continue
   # The case values are those of the timing update of the report above.
   # Calling the timer's own constant search here left the constants stale
   # after repair, so a held port's paths were timed live (-1.75 ns).
@@ -73,7 +70,7 @@ foreach bterm [$block getBTerms] {
   set unbuffered 0
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || [string match sg13g2_buf_* [$master getName]] || [string match sg13g2_dlygate* [$master getName]]
+    if {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_dlygate* [$master getName]]
         || [$master getName] eq "sg13g2_antennanp"} continue
     set unbuffered 1
   }

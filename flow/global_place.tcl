@@ -19,10 +19,7 @@ foreach {cell pin} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
   repair_tie_fanout $library/$cell/$pin
 }
 
-set direct [direct_nets]
-if {[llength $direct]} { set_dont_touch $direct }
 buffer_ports -inputs -outputs
-if {[llength $direct]} { unset_dont_touch $direct }
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density

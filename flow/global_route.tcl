@@ -8,8 +8,6 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_flow_constraints
 set_dont_use $dont_use
-set direct [direct_nets]
-if {[llength $direct]} { set_dont_touch $direct }
 
 # DIODES AT PARTITION EDGES
 # The partition's abstract has no antenna areas, so neither level's
@@ -90,7 +88,8 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_timing.rpt
 
 # ANTENNAS
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+if {![info exists antenna_repair_args]} { set antenna_repair_args {} }
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 {*}$antenna_repair_args
 check_antennas -report_file $build/reports/groute_antennas.txt
 check_placement -verbose
 

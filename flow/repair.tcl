@@ -8,8 +8,6 @@ set block [ord::get_db_block]
 read_flow_constraints
 check_constraints
 set_dont_use $dont_use
-set direct [direct_nets]
-if {[llength $direct]} { set_dont_touch $direct }
 estimate_parasitics -placement
 
 # REPAIR

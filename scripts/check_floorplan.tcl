@@ -140,14 +140,15 @@ if {$design eq "fld_part"} {
   for {set index 0} {$index < 4} {incr index} {
     set inst [$block findInst u_part$index]
     lassign [box_um $inst] x0 y0 x1 y1
-    set ok [expr {[$inst getOrient] eq "R0" && $x0 - [um [$die xMin]] <= 25.0}]
+    set ok [expr {[$inst getOrient] eq "R0" && abs($x0 - [um [$core xMin]] - $sample_strip) < 0.001}]
     if {$index > 0} {
       set channel [expr {$previous_y0 - $y1}]
       set ok [expr {$ok && $channel > 0 && $channel <= $max_channel}]
     } else {
       set channel 0
     }
-    result $ok "partition u_part$index" [format "%s at (%.2f, %.2f), channel above %.2f um" [$inst getOrient] $x0 $y0 $channel]
+    result $ok "partition u_part$index" [format "%s at (%.2f, %.2f), %.2f um east of the core's edge, channel above %.2f um" \
+      [$inst getOrient] $x0 $y0 [expr {$x0 - [um [$core xMin]]}] $channel]
     set previous_y0 $y0
   }
   set upper [$block findInst u_merger.u_avg_qi.u_macro]
@@ -158,10 +159,13 @@ if {$design eq "fld_part"} {
     [format "I and Q %s at y %.2f above U and V %s at y %.2f, pins facing" [$upper getOrient] $uy0 [$lower getOrient] $ly0]
 }
 
+# The top's partitions keep a narrower halo on their west side, beside the
+# sample strip.
 set boxes {}
 foreach inst [macros] {
   lassign [box_um $inst] x0 y0 x1 y1
-  lappend boxes [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
+  set west [expr {$design eq "quorn_fld" && [string match u_part* [$inst getName]] ? $sample_halo : $halo}]
+  lappend boxes [list [expr {$x0 - $west}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
 }
 set intruders 0
 foreach inst [$block getInsts] {
@@ -172,7 +176,8 @@ foreach inst [$block getInsts] {
     if {$x0 < $bx1 - 0.001 && $bx0 < $x1 - 0.001 && $y0 < $by1 - 0.001 && $by0 < $y1 - 0.001} { incr intruders; break }
   }
 }
-result [expr {$intruders == 0}] "macro halos" "$intruders cells within $halo um of a macro or partition"
+result [expr {$intruders == 0}] "macro halos" \
+  "$intruders cells within $halo um of a macro or partition[expr {$design eq "quorn_fld" ? ", or $sample_halo um of a partition's west side" : ""}]"
 if {[catch {check_macros} message]} { result 0 "macro legality" $message } else { result 1 "macro legality" "inside the die, on grid, fixed, no overlap" }
 
 # PIN SIDES
@@ -203,6 +208,42 @@ foreach bterm [$block getBTerms] {
   if {$actual ne [wanted_side $name]} { lappend misplaced "$name ($actual)" }
 }
 result [expr {[llength $misplaced] == 0}] "pin sides" "[llength $misplaced] misplaced [lrange $misplaced 0 4]; [dict map {k v} $sides {set v}]"
+
+# SAMPLE PORT BUFFERS
+# At the top every sample port meets one buffer in the strip of rows between
+# the core's west edge and the partitions, and that buffer meets the
+# partition's pin.
+if {$design eq "quorn_fld"} {
+  set strip_east [expr {[um [$core xMin]] + $sample_strip}]
+  set unbuffered {}
+  set ports 0
+  foreach bterm [$block getBTerms] {
+    if {![string match smp_* [$bterm getName]]} continue
+    incr ports
+    set net [$bterm getNet]
+    set cells {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} { lappend cells $inst }
+    }
+    set ok [expr {[llength $cells] == 1 && [is_buffer [lindex $cells 0]]}]
+    if {$ok} {
+      set buffer [lindex $cells 0]
+      lassign [box_um $buffer] x0 y0 x1 y1
+      set ok [expr {$x1 <= $strip_east + 0.001}]
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL" || [$iterm getNet] eq $net} continue
+        foreach other [[$iterm getNet] getITerms] {
+          set master [[$other getInst] getMaster]
+          if {$other ne $iterm && ![$master isBlock] && [$master getName] ne "sg13g2_antennanp"} { set ok 0 }
+        }
+      }
+    }
+    if {!$ok} { lappend unbuffered [$bterm getName] }
+  }
+  result [expr {$ports > 0 && [llength $unbuffered] == 0}] "sample port buffers" \
+    "[expr {$ports - [llength $unbuffered]}] of $ports sample ports meet one buffer in the strip west of x [format %.2f $strip_east] and then the partition; not [lrange $unbuffered 0 4]"
+}
 
 # ROUTING LAYERS
 lassign [dict get $spec_layers $design] spec_top spec_supply

@@ -1,13 +1,19 @@
 # FLOORPLAN
 # A 4:3 die whose core holds the flat cell and macro area at 52%, with 645
-# rows for four partitions and three channels.
+# rows for four partitions and three channels. A strip of top rows between
+# the core's west edge and the partitions holds a buffer for every sample
+# port. The partitions keep only a narrow halo on that side, where the
+# buffers meet their pins, and the average macros end at the core's east
+# edge, so the corridor keeps its width.
 set die_width 3300.96
 set die_height 2475.9
 set core_area {20.16 18.9 3280.8 2457.0}
-set partition_x 20.16
+set sample_strip 12.48                 ;# 10.08 um of rows and the partitions' west halo
+set sample_halo 2.4
+set partition_x 32.64                  ;# the core's west edge and the strip
 set partition_pitch 616.14             ;# 578.34 um strips and 37.8 um channels, on the rows
 set spine_channel 40.32                ;# between the partitions and the spine
-set corridor_width 250.08
+set corridor_width 248.0
 set merger_height 200.0                ;# between the two average macros
 set macro_halo 10.0
 
@@ -18,17 +24,33 @@ set macro_halo 10.0
 set top_routing_layer TopMetal1
 set supply_pin_layer TopMetal2
 set layer_adjustments {Metal2 0.2 Metal3 0.3 Metal4 0.1 Metal5 0.15 TopMetal1 0.1}
+# The jumpers that global routing put on long nets did not hold through
+# detailed routing: in run 014, 194 nets still took diodes in the router's
+# antenna rounds, and global routing had read their ratios at 13% of the limit
+# (median). The long corridor nets get diodes at global route instead.
+set antenna_repair_args {-diode_only}
 
 # PLACEMENT
 set place_density 0.60
 set flow_sdc constraints/quorn_fld.func.sdc
+# The routed top's extraction found 114 outputs over their capacitance limit
+# that the estimates before routing had passed, on the long nets of the
+# spine, so repair keeps a fifth of the limit in hand.
+set repair_margins {-cap_margin 20}
 # flow_max_slew is left unset. A 1 ns limit made the paths into the average
 # memories so much faster that hold at global route fell from -1.6 to
 # -2.9 ns before repair, and the delay cells that repair then put into the
-# merger's lanes took setup to -2.9 ns.
+# merger's lanes took setup to -2.9 ns. Tried again with the early memory
+# clocks (run 016), it left -1.12 ns at global route before repair, against
+# +0.02 ns without.
 
 # CLOCK TREE
+# The average memories need 0.94 ns of hold at slow and 0.35 ns at fast, and
+# their inputs have over 6 ns of setup slack. Clocked 1 ns before the
+# registers that write them, they need no hold cells, and their read paths
+# gain the same time.
 set cts_hold_repair 0                  ;# hold is repaired at global route
+set macro_clock_advance 1.0            ;# ns at slow
 
 # SCAN
 # Chains 0 to 15 run inside the partitions.

@@ -14,10 +14,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # TopMetal2 is owned for power and carries the block's supply pins. Its
 # straps stay under 5 um wide, so TM2.bR's 5 um spacing never applies, and
-# are 21 um apart anyway.
+# are 21 um apart anyway. The TopMetal1 straps come in close pairs, so that
+# the first pair lies over the 10 um of sample rows at the core's west edge.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 21.2 -pitch 50.4 -offset 10.0
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 2.0 -pitch 50.4 -offset 0.5
 add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -spacing 21.2 -pitch 50.4 -offset 10.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}

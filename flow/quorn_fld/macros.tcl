@@ -43,12 +43,15 @@ foreach inst [$block getInsts] {
 if {$placed != 6} { utl::error FLW 12 "found $placed blocks and macros, expected 6" }
 
 # HALOS
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+# Rows are cut to the narrow halo, and the blockages keep the full halo
+# everywhere else.
+cut_rows -halo_width_x $sample_halo -halo_width_y $macro_halo
 set halo [expr {round($macro_halo * $dbu)}]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+  set west [expr {[string match u_part* [$inst getName]] ? round($sample_halo * $dbu) : $halo}]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $west}] [expr {[$box yMin] - $halo}] \
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
