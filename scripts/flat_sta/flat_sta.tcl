@@ -14,8 +14,52 @@ if {$clocks ni {propagated ideal}} { stop "FLAT_CLOCKS is $clocks, not propagate
 if {$clocks eq "propagated"} { set ::clock_tree_built 1 }
 set sdc constraints/quorn_fld.$mode.sdc
 if {![file readable $sdc]} { stop "missing $sdc" }
+
+# PORT REFERENCE
+# The top's sign-off times the partitions as macros, so its port delays count
+# from the mean clock arrival at the top's own registers. The flat session
+# counts from the same registers: the partitions' registers are left out of
+# the mean, and the register nearest it at this corner is the reference.
+proc top_mean_arrival {clock} {
+  global partitions
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict size $means]} { return [list -clock $name] }
+  set times {}
+  dict for {pin corners} $pins {
+    if {[lsearch -glob $partitions [lindex [split [sta::get_full_name $pin] /] 0]] >= 0} continue
+    dict for {corner time} $corners { dict lappend times $corner $time }
+  }
+  if {![dict size $times]} { stop "no register of the top is clocked by $name" }
+  set ranked {}
+  dict for {pin corners} $pins {
+    if {[lsearch -glob $partitions [lindex [split [sta::get_full_name $pin] /] 0]] >= 0} continue
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} continue
+    set off 0
+    dict for {corner time} [dict get $rising $name] {
+      set values [dict get $times $corner]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      set off [expr {max($off, abs($time - $mean))}]
+    }
+    lappend ranked [list $off [sta::get_full_name $pin] $pin]
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+  puts [format "port reference of %s: %s, %.3f ns from the mean of the top's registers" $name $label [sta::time_sta_ui $off]]
+  return [list -clock $name -reference_pin $pin]
+}
+set channel [open $sdc]
+set text [read $channel]
+close $channel
+set uses [regsub -all {\[at_mean_arrival } $text {[top_mean_arrival } text]
+if {$uses == 0} { stop "$sdc sets no port delay from at_mean_arrival" }
+set flat_sdc [file rootname $report_file].sdc
+set channel [open $flat_sdc w]
+puts -nonewline $channel $text
+close $channel
+puts "$sdc read as $flat_sdc, with $uses port references counted from the top's registers"
+
 sta::redirect_string_begin
-set status [catch { read_sdc $sdc } message]
+set status [catch { read_sdc $flat_sdc } message]
 set sdc_log [sta::redirect_string_end]
 puts -nonewline $sdc_log
 if {$status} { stop "$sdc: $message" }
