@@ -1,18 +1,54 @@
-## signoff                    both levels from the RTL to GDS, the sign-off command on each, then the project's own
-##                            layout checks: flat timing, cross-level clocks, TopMetal2 spacing, scan shift and unknowns
+## signoff                    both levels from the RTL to GDS, `signoff run --record` on each, then the project's own
+##                            checks: scan shift, unknowns, the same-word assertion, flat timing, cross-level clocks,
+##                            TopMetal2 spacing and the floorplan of each level. Fails unless both levels give
+##                            SIGNOFF PASS and every check passes. With -j 2 the partition's sign-off runs beside the
+##                            top's flow.
 
 SIGNOFF_JOBS ?= 6
+SIGNOFF_LOG := build/checks/signoff
 
-# From a clean checkout this builds every stage. The sign-off command's
-# verdict is its last line; SIGNOFF OPEN and PARTIAL exit 0, FAIL and ERROR
-# do not, and stop the target. The own checks read the sign-off runs'
-# netlists and parasitics, so they come last.
-.PHONY: signoff
-signoff: layout
-	signoff run signoff/fld_part.toml -j $(SIGNOFF_JOBS)
-	signoff run signoff/quorn_fld.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory check-flat-sta
-	$(MAKE) --no-print-directory check-clock-levels
-	$(MAKE) --no-print-directory check-tm2
-	$(MAKE) --no-print-directory check-scan SCAN_STAGE=6_final
-	$(MAKE) --no-print-directory check-x
+# Each step leaves its exit status in the log folder, so that one miss does
+# not hide the others. The verdict of the sign-off command is its last line,
+# and only SIGNOFF PASS counts.
+define step
+	@mkdir -p $(SIGNOFF_LOG)
+	@echo "=== $(1)"
+	@start=$$SECONDS; { $(2); } > $(SIGNOFF_LOG)/$(1).log 2>&1; status=$$?; \
+	  tail -n 20 $(SIGNOFF_LOG)/$(1).log; \
+	  echo "$$status $$((SECONDS - start))" > $(SIGNOFF_LOG)/$(1).status; \
+	  echo "=== $(1): exit $$status after $$((SECONDS - start)) s"
+endef
+
+define signoff_level
+	$(call step,signoff-$(1),signoff run signoff/$(1).toml --record -j $(SIGNOFF_JOBS) \
+	  && tail -n 1 $(SIGNOFF_LOG)/signoff-$(1).log | grep -q '^SIGNOFF PASS')
+endef
+
+SIGNOFF_STEPS := signoff-fld_part signoff-quorn_fld check-scan check-x check-collision check-flat-sta check-clock-levels \
+  check-tm2 check-floorplan-part check-floorplan-top
+
+.PHONY: signoff signoff-part signoff-top
+signoff-part: part-gds part-abstract
+	@rm -f $(SIGNOFF_LOG)/signoff-fld_part.*
+	$(call signoff_level,fld_part)
+
+signoff-top: layout
+	@rm -f $(SIGNOFF_LOG)/signoff-quorn_fld.*
+	$(call signoff_level,quorn_fld)
+
+signoff: signoff-part signoff-top
+	$(call step,check-scan,$(MAKE) --no-print-directory check-scan SCAN_STAGE=6_final)
+	$(call step,check-x,$(MAKE) --no-print-directory check-x)
+	$(call step,check-collision,$(MAKE) --no-print-directory check-collision)
+	$(call step,check-flat-sta,$(MAKE) --no-print-directory check-flat-sta)
+	$(call step,check-clock-levels,$(MAKE) --no-print-directory check-clock-levels)
+	$(call step,check-tm2,$(MAKE) --no-print-directory check-tm2)
+	$(call step,check-floorplan-part,$(MAKE) --no-print-directory check-floorplan-part)
+	$(call step,check-floorplan-top,$(MAKE) --no-print-directory check-floorplan-top)
+	@failed=0; for name in $(SIGNOFF_STEPS); do \
+	  if [ -f $(SIGNOFF_LOG)/$$name.status ]; then read status seconds < $(SIGNOFF_LOG)/$$name.status; \
+	  else status=missing; seconds=0; fi; \
+	  [ "$$status" = 0 ] && verdict=PASS || { verdict=FAIL; failed=1; }; \
+	  printf '%-4s %-24s exit %s, %s s\n' $$verdict $$name $$status $$seconds; \
+	done | tee $(SIGNOFF_LOG)/summary.txt; \
+	! grep -q '^FAIL' $(SIGNOFF_LOG)/summary.txt
