@@ -1,0 +1,177 @@
+#!/usr/bin/env python3
+"""Equivalence proofs of mutants that no bench run can catch, each with a control mutant that must fail."""
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+HERE = Path(__file__).resolve().parent
+
+
+def lost_reset(register, reset_line, next_line, plain_block_end):
+    """Moves a register from its reset block into a block without reset, as a lost reset does."""
+    return [(reset_line, ""), (next_line, ""), (plain_block_end, next_line.replace("      ", "    ", 1) + plain_block_end)]
+
+
+# PROOFS
+# module: the unit that carries the mutation; rtl: files besides it; edits: (text, replacement), each text
+# found exactly once; control: a mutation of the same unit that changes its outputs.
+PROOFS = {
+    "drain_cleared": {
+        "change": "rtl/fld_drain.v:62: u_drain.cleared is never reset",
+        "harness": "drain.sv", "top": "proof_drain", "module": "fld_drain", "file": "rtl/fld_drain.v",
+        "rtl": ["rtl/sg13g2/clk_gate.v"],
+        "edits": lost_reset("cleared", "      cleared <= 1'b0;\n", "      cleared <= pending & pending_bin == 9'd511;\n",
+                            "    pending_bin <= request_bin;\n"),
+        "control": [("      idle_clean <= 1'b1;\n    end else if (flush)", "      idle_clean <= 1'b0;\n    end else if (flush)")],
+    },
+    "drain_clear_order": {
+        "change": "rtl/fld_drain.v:92: u_drain.clear_bin[8] inverted at the register output",
+        "harness": "drain.sv", "top": "proof_drain", "module": "fld_drain", "file": "rtl/fld_drain.v",
+        "rtl": ["rtl/sg13g2/clk_gate.v"], "defines": ["CLEAR_ORDER"],
+        "edits": [("  reg [8:0] clear_bin;\n", "  reg [8:0] clear_q;\n  wire [8:0] clear_bin = clear_q ^ 9'h100;\n"),
+                  ("      clearing <= 1'b1;\n      clear_bin <= 9'd0;\n      clear_end <= 1'b0;\n      run <= 1'b0;\n    end else if (flush)",
+                   "      clearing <= 1'b1;\n      clear_q <= 9'd0;\n      clear_end <= 1'b0;\n      run <= 1'b0;\n    end else if (flush)"),
+                  ("      clearing <= 1'b1;\n      clear_bin <= 9'd0;\n      clear_end <= 1'b0;\n      run <= 1'b0;\n    end else begin",
+                   "      clearing <= 1'b1;\n      clear_q <= 9'd0;\n      clear_end <= 1'b0;\n      run <= 1'b0;\n    end else begin"),
+                  ("        clear_bin <= clear_bin + 9'd1;\n", "        clear_q <= clear_bin + 9'd1;\n")],
+        "control": [("        clear_bin <= clear_bin + 9'd1;\n", "        clear_bin <= clear_bin + 9'd3;\n")],
+        "check": "clear_order_complete",
+    },
+    "merger_avg_valid": {
+        "change": "rtl/qf_merger.v:258: u_merger.avg_valid is never reset",
+        "harness": "merger.sv", "top": "proof_merger", "module": "qf_merger", "file": "rtl/qf_merger.v",
+        "rtl": ["rtl/rst_sync.v", "rtl/qf_avg_lane.v", "rtl/sg13g2/clk_gate.v"], "stubs": ["memory_stubs.v"],
+        "edits": lost_reset("avg_valid", "      avg_valid  <= 1'b0;\n", "      avg_valid  <= read_done;\n",
+                            "    mem_data <= clear_busy ? 128'd0 : collect;\n"),
+        "control": [("      avg_valid  <= read_done;\n", "      avg_valid  <= mem_enable;\n")],
+    },
+    "port_cfg_valid": {
+        "change": "rtl/qf_part_port.v:45: g_port[3].u_port.cfg_valid is never reset",
+        "harness": "table.sv", "top": "proof_table", "module": "qf_part_port", "file": "rtl/qf_part_port.v",
+        "rtl": ["rtl/rst_sync.v", "rtl/qf_regs.v", "rtl/qf_gated_reg.v", "rtl/qf_counter.v", "rtl/fld_chan_table.v",
+                "rtl/sg13g2/clk_gate.v"], "defines": ["MUTANT_PORT"],
+        "edits": lost_reset("cfg_valid", "      cfg_valid   <= 1'b0;\n", "      cfg_valid   <= cfg_valid_in;\n",
+                            "    cfg_chan   <= cfg_chan_in;\n"),
+        "control": [("    cfg_chan   <= cfg_chan_in;\n", "    cfg_chan   <= cfg_chan_in ^ 5'd1;\n")],
+    },
+    "table_entry_reset": {
+        "change": "rtl/fld_chan_table.v:56: u_chan_table.g_entry[1].value is never reset",
+        "harness": "table.sv", "top": "proof_table", "module": "fld_chan_table", "file": "rtl/fld_chan_table.v",
+        "rtl": ["rtl/rst_sync.v", "rtl/qf_regs.v", "rtl/qf_gated_reg.v", "rtl/qf_counter.v", "rtl/qf_part_port.v",
+                "rtl/sg13g2/clk_gate.v"], "defines": ["MUTANT_TABLE"],
+        "edits": [("""      always @(posedge entry_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          value <= 40'd0;
+        end else begin
+          value <= write_data;
+        end
+      end
+""", """      if (index == 1) begin : g_lost
+        always @(posedge entry_clk) begin
+          value <= write_data;
+        end
+      end else begin : g_kept
+        always @(posedge entry_clk or negedge rst_n) begin
+          if (!rst_n) begin
+            value <= 40'd0;
+          end else begin
+            value <= write_data;
+          end
+        end
+      end
+""")],
+        "control": [("          value <= 40'd0;\n", "          value <= 40'd1;\n")],
+    },
+}
+
+
+def clear_order_complete():
+    """The original clears bins 0 to 511 in order; the mutant clears f(b) in its place, so f must be a permutation."""
+    order = [b if b & 1 else b ^ 0x100 for b in range(512)]
+    return sorted(order) == list(range(512))
+
+
+def patched(text, edits, what):
+    for old, new in edits:
+        count = text.count(old)
+        if count != 1:
+            raise SystemExit(f"{what}: expected one match of {old!r}, found {count}")
+        text = text.replace(old, new)
+    return text
+
+
+def run_proof(name, proof, edits, folder, depth, timeout):
+    shutil.rmtree(folder, ignore_errors=True)
+    folder.mkdir(parents=True)
+    module = proof["module"]
+    source = (ROOT / proof["file"]).read_text()
+    mutant = patched(source, edits, name).replace(f"module {module} ", f"module {module}_mutant ", 1)
+    (folder / "mutant.v").write_text(mutant)
+    files = [ROOT / path for path in [proof["file"]] + proof["rtl"]] + [HERE / "clock_gate_model.v"]
+    files += [HERE / stub for stub in proof.get("stubs", [])]
+    defines = " ".join(f"-D{d}" for d in proof.get("defines", []))
+    script = [f"read_verilog -sv -formal {defines} -I{HERE} {path}"
+              for path in files + [folder / "mutant.v", HERE / proof["harness"]]]
+    # The harness declares each internal signal that it compares under its flattened name (an escaped
+    # identifier such as \\mutant.slot), flatten then renames the signal itself with the suffix _1, and the
+    # two are joined here.
+    names = sorted(set(re.findall(r"\\((?:original|mutant|u_\w+)\.\S+) ", (HERE / proof["harness"]).read_text())))
+    script += [f"hierarchy -top {proof['top']}", "proc", "flatten", f"cd {proof['top']}"]
+    script += [f"connect -set \\{name} \\{name}_1" for name in names]
+    script += ["cd ..", f"prep -top {proof['top']}"]
+    config = "\n".join(["[options]", "mode prove", f"depth {depth}", "multiclock on", "",
+                        "[engines]", "smtbmc yices", "", "[script]"] + script + [""])
+    (folder / "proof.sby").write_text(config)
+    started = time.time()
+    try:
+        result = subprocess.run(["sby", "-f", "proof.sby"], cwd=folder, capture_output=True, text=True,
+                                timeout=timeout)
+        output = result.stdout + result.stderr
+    except subprocess.TimeoutExpired:
+        output = "TIMEOUT"
+    (folder / "sby.out").write_text(output)
+    status = (folder / "proof" / "status")
+    verdict = status.read_text().split()[0] if status.exists() else "ERROR"
+    if output == "TIMEOUT":
+        verdict = "TIMEOUT"
+    return verdict, time.time() - started
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("names", nargs="*", help="proofs to run (default: all)")
+    parser.add_argument("--out", default=str(ROOT / "build" / "mutant_proofs"))
+    parser.add_argument("--depth", type=int, default=24)
+    parser.add_argument("--timeout", type=int, default=1200)
+    parser.add_argument("--no-control", action="store_true", help="skip the control mutants")
+    args = parser.parse_args()
+    names = args.names or list(PROOFS)
+    failures = 0
+    for name in names:
+        proof = PROOFS[name]
+        verdict, seconds = run_proof(name, proof, proof["edits"], Path(args.out) / name, args.depth, args.timeout)
+        good = verdict == "PASS"
+        if good and "check" in proof:
+            good = globals()[proof["check"]]()
+            verdict += ", every bin cleared" if good else ", bins left uncleared"
+        print(f"{name:20s} {'equivalent' if good else 'NOT PROVED'}  ({verdict}, {seconds:.0f} s)  {proof['change']}")
+        failures += not good
+        if args.no_control:
+            continue
+        verdict, seconds = run_proof(name, proof, proof["control"], Path(args.out) / f"{name}.control", args.depth,
+                                     args.timeout)
+        good = verdict == "FAIL"
+        print(f"{name + ' control':20s} {'differs' if good else 'NOT SHOWN TO DIFFER'}  ({verdict}, {seconds:.0f} s)")
+        failures += not good
+    print("PROOFS PASS" if failures == 0 else f"PROOFS FAIL ({failures})")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
