@@ -12,6 +12,7 @@ module proof_drain (
 );
 
   localparam RESET_EDGES = 6;
+  wire rule_rst_n = rst_n;
   `include "reset_rule.svh"
 
   wire        flush [2];

@@ -15,6 +15,7 @@ module proof_merger (
 );
 
   localparam RESET_EDGES = 6;
+  wire rule_rst_n = rst_n;
   `include "reset_rule.svh"
 
   (* anyconst *) reg scan_mode;
@@ -82,6 +83,7 @@ module proof_merger (
   wire \original.mem_write , \mutant.mem_write ;
   wire \original.read_done , \mutant.read_done ;
 
+`ifndef CONTROL
   always @* begin
     if (up) begin
       assert (\mutant.swapped  == \original.swapped );
@@ -100,5 +102,6 @@ module proof_merger (
       assert (\mutant.read_done  == \original.read_done );
     end
   end
+`endif
 
 endmodule

@@ -88,6 +88,14 @@ PROOFS = {
 """)],
         "control": [("          value <= 40'd0;\n", "          value <= 40'd1;\n")],
     },
+    "apb_port_scan": {
+        "change": "rtl/rst_sync.v:24: scan_mode stuck at 0 as the condition of 'scan_mode ? rst_n : stage2' in u_apb_front.u_rst_port",
+        "harness": "apb_front.sv", "top": "proof_apb_front", "module": "qf_apb_front", "file": "rtl/qf_apb_front.v",
+        "rtl": ["rtl/rst_sync.v", "rtl/sync_2ff.v"],
+        "edits": [("    .rst_n     (apb_rst_n),\n    .scan_mode (scan_mode),\n", "    .rst_n     (apb_rst_n),\n    .scan_mode (1'b0),\n")],
+        "control": [("    .rst_n     (link_in_n),\n    .scan_mode (scan_mode),\n", "    .rst_n     (link_in_n),\n    .scan_mode (1'b0),\n")],
+    },
+
 }
 
 
@@ -106,7 +114,7 @@ def patched(text, edits, what):
     return text
 
 
-def run_proof(name, proof, edits, folder, depth, timeout):
+def run_proof(name, proof, edits, folder, depth, timeout, control=False):
     shutil.rmtree(folder, ignore_errors=True)
     folder.mkdir(parents=True)
     module = proof["module"]
@@ -115,7 +123,7 @@ def run_proof(name, proof, edits, folder, depth, timeout):
     (folder / "mutant.v").write_text(mutant)
     files = [ROOT / path for path in [proof["file"]] + proof["rtl"]] + [HERE / "clock_gate_model.v"]
     files += [HERE / stub for stub in proof.get("stubs", [])]
-    defines = " ".join(f"-D{d}" for d in proof.get("defines", []))
+    defines = " ".join(f"-D{d}" for d in proof.get("defines", []) + (["CONTROL"] if control else []))
     script = [f"read_verilog -sv -formal {defines} -I{HERE} {path}"
               for path in files + [folder / "mutant.v", HERE / proof["harness"]]]
     # The harness declares each internal signal that it compares under its flattened name (an escaped
@@ -165,7 +173,7 @@ def main():
         if args.no_control:
             continue
         verdict, seconds = run_proof(name, proof, proof["control"], Path(args.out) / f"{name}.control", args.depth,
-                                     args.timeout)
+                                     args.timeout, control=True)
         good = verdict == "FAIL"
         print(f"{name + ' control':20s} {'differs' if good else 'NOT SHOWN TO DIFFER'}  ({verdict}, {seconds:.0f} s)")
         failures += not good

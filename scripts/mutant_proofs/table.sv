@@ -32,6 +32,7 @@ module proof_table (
 );
 
   localparam RESET_EDGES = 6;
+  wire rule_rst_n = rst_n;
   `include "reset_rule.svh"
 
   (* anyconst *) reg scan_mode;
@@ -130,6 +131,7 @@ module proof_table (
   wire [39:0] \u_table_original.g_entry[6].value , \u_table_mutant.g_entry[6].value ;
   wire [39:0] \u_table_original.g_entry[7].value , \u_table_mutant.g_entry[7].value ;
 
+`ifndef CONTROL
   always @* begin
     if (up) begin
       assert (pin_chan[1] == pin_chan[0]);
@@ -150,5 +152,6 @@ module proof_table (
       assert (\u_table_mutant.g_entry[7].value  == \u_table_original.g_entry[7].value );
     end
   end
+`endif
 
 endmodule
