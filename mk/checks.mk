@@ -1,5 +1,6 @@
 ## check-scan                 scan shift through every chain of both levels (SCAN_STAGE=3_place or 3_2_stitch)
 ## check-x                    four-state run of the RTL with no unknown output after reset
+## check-mutant-proofs        equivalence proofs of the mutants that the bench cannot catch
 
 CHECKS := build/checks
 SCAN_STAGE ?= 3_place
@@ -22,3 +23,7 @@ check-scan-top: check-scan-part
 .PHONY: check-x
 check-x:
 	python3 scripts/xcheck/xcheck.py --out $(CHECKS)/xcheck/rtl
+
+.PHONY: check-mutant-proofs
+check-mutant-proofs:
+	python3 scripts/mutant_proofs/prove.py --out $(CHECKS)/mutant_proofs

@@ -4,6 +4,7 @@ import argparse
 import os
 import re
 import shutil
+import signal
 import subprocess
 import sys
 import time
@@ -96,6 +97,36 @@ PROOFS = {
         "control": [("    .rst_n     (link_in_n),\n    .scan_mode (scan_mode),\n", "    .rst_n     (link_in_n),\n    .scan_mode (1'b0),\n")],
     },
 
+    "bank_gate_reset": {
+        "change": "rtl/fld_bank.v:38: rst_n inverted in '~rst_n', in the logic of u_bank0.u_gate.en",
+        "harness": "bank.sv", "top": "proof_bank", "module": "fld_bank", "file": "rtl/fld_bank.v",
+        "rtl": ["rtl/rst_sync.v", "rtl/fld_accum.v", "rtl/fld_drain.v", "rtl/fld_lane.v", "rtl/sg13g2/sram_2p_512x32.v",
+                "rtl/sg13g2/clk_gate.v"], "stubs": ["profile_macro_stub.v"],
+        # The wrapper's own check on read and write conflicts needs the whole partition, so it is left out here.
+        "before_flatten": ["chformal -remove sram_2p_512x32"],
+        "edits": [("    .en      (capture | load | zero | write | ~rst_n),\n", "    .en      (capture | load | zero | write | rst_n),\n")],
+        "control": [("      write <= load | zero;\n", "      write <= load;\n")], "depth": 40, "timeout": 300,
+    },
+
+    "accum_swap_flush": {
+        "change": "rtl/fld_accum.v:60: bit 0 of a constant inverted in 'end else if (flush) begin', in the logic of u_accum.swap1",
+        "harness": "swap.sv", "top": "proof_swap", "module": "fld_accum", "file": "rtl/fld_accum.v",
+        "rtl": ["rtl/rst_sync.v", "rtl/qf_control.v", "rtl/qf_part_port.v", "rtl/fld_drain.v", "rtl/qf_merger.v",
+                "rtl/qf_avg_lane.v", "rtl/sg13g2/clk_gate.v"], "stubs": ["memory_stubs.v"],
+        "edits": [("      swap1 <= 1'b0;\n      valid2 <= 1'b0;\n      swap2 <= 1'b0;\n      valid3 <= 1'b0;\n      sts_swap <= 1'b0;\n    end else begin",
+                   "      swap1 <= 1'b1;\n      valid2 <= 1'b0;\n      swap2 <= 1'b0;\n      valid3 <= 1'b0;\n      sts_swap <= 1'b0;\n    end else begin")],
+        # The swaps are read only after the 512-cycle clear that follows the reset, so the control needs a deep
+        # bounded run.
+        "control": [("      swap2 <= swap1;\n", "      swap2 <= swap1 | valid1;\n")], "control_depth": 1080,
+    },
+
+    "counter_full": {
+        "change": "rtl/qf_counter.v:31: value[19] inverted at the hold input of 'value <= value ^ carry[31:0]' (DROP_COUNT[1]); agrees until an event finds the counter full",
+        "claim": "agrees until full", "harness": "counter.sv", "top": "proof_counter", "module": "qf_counter", "file": "rtl/qf_counter.v", "rtl": [],
+        "edits": [("      value <= value ^ carry[31:0];\n    end\n", "      value <= value ^ carry[31:0];\n    end else begin\n      value <= value ^ 32'h0008_0000;\n    end\n")],
+        "control": [("      value <= value ^ carry[31:0];\n    end\n", "      value <= value ^ carry[31:0] ^ 32'h0008_0000;\n    end\n")],
+    },
+
 }
 
 
@@ -115,6 +146,9 @@ def patched(text, edits, what):
 
 
 def run_proof(name, proof, edits, folder, depth, timeout, control=False):
+    mode = "prove"
+    if control and "control_depth" in proof:
+        mode, depth = "bmc", proof["control_depth"]
     shutil.rmtree(folder, ignore_errors=True)
     folder.mkdir(parents=True)
     module = proof["module"]
@@ -129,25 +163,36 @@ def run_proof(name, proof, edits, folder, depth, timeout, control=False):
     # The harness declares each internal signal that it compares under its flattened name (an escaped
     # identifier such as \\mutant.slot), flatten then renames the signal itself with the suffix _1, and the
     # two are joined here.
-    names = sorted(set(re.findall(r"\\((?:original|mutant|u_\w+)\.\S+) ", (HERE / proof["harness"]).read_text())))
-    script += [f"hierarchy -top {proof['top']}", "proc", "flatten", f"cd {proof['top']}"]
-    script += [f"connect -set \\{name} \\{name}_1" for name in names]
+    harness = (HERE / proof["harness"]).read_text()
+    if control:
+        harness = re.sub(r"`ifndef CONTROL.*?`endif", "", harness, flags=re.S)
+    names = sorted(set(re.findall(r"\\([A-Za-z_][\w\[\]]*\.\S+) ", harness)))
+    script += [f"hierarchy -top {proof['top']}", "proc"] + proof.get("before_flatten", [])
+    script += ["flatten", f"cd {proof['top']}"]
+    # FRESH is driven by the harness into the macro stubs, every other name is read from the design.
+    script += [f"connect -set \\{name}_1 \\{name}" if name.endswith(".FRESH") else f"connect -set \\{name} \\{name}_1"
+               for name in names]
     script += ["cd ..", f"prep -top {proof['top']}"]
-    config = "\n".join(["[options]", "mode prove", f"depth {depth}", "multiclock on", "",
+    config = "\n".join(["[options]", f"mode {mode}", f"depth {depth}", "multiclock on", "",
                         "[engines]", "smtbmc yices", "", "[script]"] + script + [""])
     (folder / "proof.sby").write_text(config)
     started = time.time()
+    # The solver runs in a session of its own, so that a time-out stops it too.
+    process = subprocess.Popen(["sby", "-f", "proof.sby"], cwd=folder, stdout=subprocess.PIPE,
+                               stderr=subprocess.STDOUT, text=True, start_new_session=True)
     try:
-        result = subprocess.run(["sby", "-f", "proof.sby"], cwd=folder, capture_output=True, text=True,
-                                timeout=timeout)
-        output = result.stdout + result.stderr
+        output, _ = process.communicate(timeout=timeout)
     except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal.SIGKILL)
+        process.communicate()
         output = "TIMEOUT"
     (folder / "sby.out").write_text(output)
     status = (folder / "proof" / "status")
     verdict = status.read_text().split()[0] if status.exists() else "ERROR"
     if output == "TIMEOUT":
         verdict = "TIMEOUT"
+    elif "used but has no driver" in output:
+        verdict = "UNDRIVEN"
     return verdict, time.time() - started
 
 
@@ -163,17 +208,19 @@ def main():
     failures = 0
     for name in names:
         proof = PROOFS[name]
-        verdict, seconds = run_proof(name, proof, proof["edits"], Path(args.out) / name, args.depth, args.timeout)
+        depth = proof.get("depth", args.depth)
+        timeout = proof.get("timeout", args.timeout)
+        verdict, seconds = run_proof(name, proof, proof["edits"], Path(args.out) / name, depth, timeout)
         good = verdict == "PASS"
         if good and "check" in proof:
             good = globals()[proof["check"]]()
             verdict += ", every bin cleared" if good else ", bins left uncleared"
-        print(f"{name:20s} {'equivalent' if good else 'NOT PROVED'}  ({verdict}, {seconds:.0f} s)  {proof['change']}")
+        print(f"{name:20s} {proof.get('claim', 'equivalent') if good else 'NOT PROVED'}  ({verdict}, {seconds:.0f} s)  {proof['change']}")
         failures += not good
         if args.no_control:
             continue
-        verdict, seconds = run_proof(name, proof, proof["control"], Path(args.out) / f"{name}.control", args.depth,
-                                     args.timeout, control=True)
+        verdict, seconds = run_proof(name, proof, proof["control"], Path(args.out) / f"{name}.control", depth,
+                                     timeout, control=True)
         good = verdict == "FAIL"
         print(f"{name + ' control':20s} {'differs' if good else 'NOT SHOWN TO DIFFER'}  ({verdict}, {seconds:.0f} s)")
         failures += not good
