@@ -11,7 +11,6 @@ module proof_bank (
   input  wire        cfg_restart,
   input  wire        drn_valid,
   input  wire [8:0]  drn_bin,
-  input  wire        bank,
   input  wire        swap,
   input  wire [63:0] stored1,
   input  wire [31:0] fresh0,
@@ -26,6 +25,16 @@ module proof_bank (
   wire reset_n;
 
   rst_sync u_rst_sync (.clk (clk), .rst_n (rst_n), .scan_mode (scan_mode), .rst_n_out (reset_n));
+
+  // The front end flips the bank at a swap, and swaps only once the idle bank is clean.
+  reg bank;
+
+  always @(posedge clk or negedge reset_n) begin
+    if (!reset_n) bank <= 1'b0;
+    else if (swap && !flush[0]) bank <= ~bank;
+  end
+
+  always @* if (swap) assume (idle_clean[0]);
 
   // accumulate loop, shared
   wire        flush [2];
@@ -82,15 +91,24 @@ module proof_bank (
     .stored (stored0[1])
   );
 
-  // Both copies read the same data from their macros.
+  // Both copies read the same data from their macros. A read loads any value, which the register holds until the
+  // next read; the reads of both copies are compared below.
+  // read enables of the original, declared with the compared pins below
+  reg [31:0] read_data0;
+  reg [31:0] read_data1;
+
+  always @(posedge clk) begin
+    if (\u_bank_original.u_macro0.u_macro.B_MEN ) read_data0 <= fresh0;
+    if (\u_bank_original.u_macro1.u_macro.B_MEN ) read_data1 <= fresh1;
+  end
   wire [31:0] \u_bank_original.u_macro0.u_macro.FRESH ;
-  assign \u_bank_original.u_macro0.u_macro.FRESH  = fresh0;
+  assign \u_bank_original.u_macro0.u_macro.FRESH  = read_data0;
   wire [31:0] \u_bank_original.u_macro1.u_macro.FRESH ;
-  assign \u_bank_original.u_macro1.u_macro.FRESH  = fresh1;
+  assign \u_bank_original.u_macro1.u_macro.FRESH  = read_data1;
   wire [31:0] \u_bank_mutant.u_macro0.u_macro.FRESH ;
-  assign \u_bank_mutant.u_macro0.u_macro.FRESH  = fresh0;
+  assign \u_bank_mutant.u_macro0.u_macro.FRESH  = read_data0;
   wire [31:0] \u_bank_mutant.u_macro1.u_macro.FRESH ;
-  assign \u_bank_mutant.u_macro1.u_macro.FRESH  = fresh1;
+  assign \u_bank_mutant.u_macro1.u_macro.FRESH  = read_data1;
 
   // COMPARE
   // The macro pins, and the drained word whenever drn_rvalid is high.
@@ -134,6 +152,11 @@ module proof_bank (
   wire [8:0] \u_drain_original.request_bin , \u_drain_mutant.request_bin ;
   wire [8:0] \u_drain_original.pending_bin , \u_drain_mutant.pending_bin ;
   wire \u_bank_original.write , \u_bank_mutant.write ;
+  wire [15:0] \u_bank_original.u_lane_i.sum , \u_bank_mutant.u_lane_i.sum ;
+  wire [15:0] \u_bank_original.u_lane_q.sum , \u_bank_mutant.u_lane_q.sum ;
+  wire [15:0] \u_bank_original.u_lane_u.sum , \u_bank_mutant.u_lane_u.sum ;
+  wire [15:0] \u_bank_original.u_lane_v.sum , \u_bank_mutant.u_lane_v.sum ;
+  wire [8:0] \u_bank_original.write_bin , \u_bank_mutant.write_bin ;
 
   always @* begin
     if (up) begin
@@ -148,6 +171,11 @@ module proof_bank (
       assert (\u_drain_mutant.pending_bin  == \u_drain_original.pending_bin );
       assert (flush[1] == flush[0] && run[1] == run[0] && idle_clean[1] == idle_clean[0]);
       assert (\u_bank_mutant.write  == \u_bank_original.write );
+      assert (\u_bank_mutant.u_lane_i.sum  == \u_bank_original.u_lane_i.sum );
+      assert (\u_bank_mutant.u_lane_q.sum  == \u_bank_original.u_lane_q.sum );
+      assert (\u_bank_mutant.u_lane_u.sum  == \u_bank_original.u_lane_u.sum );
+      assert (\u_bank_mutant.u_lane_v.sum  == \u_bank_original.u_lane_v.sum );
+      if (\u_bank_original.write ) assert (\u_bank_mutant.write_bin  == \u_bank_original.write_bin );
     end
   end
 `endif

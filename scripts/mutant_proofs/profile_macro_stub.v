@@ -1,6 +1,5 @@
-// Profile macro for the proofs: port B returns a value that the harness supplies on FRESH, the same for both
-// copies, and holds it until the next read. Its output starts at zero in both copies, because the two copies
-// stand for one memory.
+// Profile macro for the proofs: port B shows the read register that the harness keeps on FRESH, one for both
+// copies, because the two copies stand for one memory.
 module RM_IHPSG13_2P_512x32_c2_bm_bist (
   input  wire        A_CLK,
   input  wire        A_MEN,
@@ -26,7 +25,7 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   input  wire [8:0]  B_ADDR,
   input  wire [31:0] B_DIN,
   input  wire        B_DLY,
-  output reg  [31:0] B_DOUT,
+  output wire [31:0] B_DOUT,
   input  wire [31:0] B_BM,
   input  wire        B_BIST_CLK,
   input  wire        B_BIST_EN,
@@ -41,10 +40,6 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
 
   assign A_DOUT = 32'd0;
 
-  initial B_DOUT = 32'd0;
-
-  always @(posedge B_CLK) begin
-    if (B_MEN && B_REN) B_DOUT <= FRESH;
-  end
+  assign B_DOUT = FRESH;
 
 endmodule

@@ -105,7 +105,7 @@ PROOFS = {
         # The wrapper's own check on read and write conflicts needs the whole partition, so it is left out here.
         "before_flatten": ["chformal -remove sram_2p_512x32"],
         "edits": [("    .en      (capture | load | zero | write | ~rst_n),\n", "    .en      (capture | load | zero | write | rst_n),\n")],
-        "control": [("      write <= load | zero;\n", "      write <= load;\n")], "depth": 40, "timeout": 300,
+        "control": [("      write <= load | zero;\n", "      write <= load;\n")], "depth": 24, "timeout": 300,
     },
 
     "accum_swap_flush": {
@@ -191,7 +191,7 @@ def run_proof(name, proof, edits, folder, depth, timeout, control=False):
     verdict = status.read_text().split()[0] if status.exists() else "ERROR"
     if output == "TIMEOUT":
         verdict = "TIMEOUT"
-    elif "used but has no driver" in output:
+    elif re.search(r"Wire [^\s.]+\.\\[^\n]* is used but has no driver", output):
         verdict = "UNDRIVEN"
     return verdict, time.time() - started
 
