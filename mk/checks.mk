@@ -1,6 +1,7 @@
 ## check-scan                 scan shift through every chain of both levels (SCAN_STAGE=3_place or 3_2_stitch)
 ## check-x                    four-state run of the RTL with no unknown output after reset
 ## check-collision            loop case on a copy without the read suppression: the same-word assertion must fire
+## check-mutant-proofs        equivalence proofs of the mutants that the bench cannot catch
 
 CHECKS := build/checks
 SCAN_STAGE ?= 3_place
@@ -28,3 +29,8 @@ check-x:
 .PHONY: check-collision
 check-collision:
 	python3 scripts/collision/collision.py --out $(CHECKS)/collision
+
+# MUTANT PROOFS
+.PHONY: check-mutant-proofs
+check-mutant-proofs:
+	python3 scripts/mutant_proofs/prove.py --out $(CHECKS)/mutant_proofs
