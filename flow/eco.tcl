@@ -133,9 +133,11 @@ repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffe
 if {[corner_slack slow max] < $eco_setup_margin} {
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
 }
+# Hold works to 0.1 ns, because the routed wires of the new cells took back
+# 56 ps of a 0.05 ns margin at fast on the top (run 016).
 set rounds 0
-while {$rounds < 3 && ([corner_slack slow min] < 0.05 || [corner_slack fast min] < 0.05)} {
-  repair_timing -hold -hold_margin 0.05 -setup_margin 0.02 -skip_buffer_removal
+while {$rounds < 3 && ([corner_slack slow min] < 0.1 || [corner_slack fast min] < 0.1)} {
+  repair_timing -hold -hold_margin 0.1 -setup_margin 0.02 -skip_buffer_removal
   incr rounds
 }
 
@@ -162,6 +164,14 @@ foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_
     -buffer_name eco_hold_buf_$delay_cells -net_name eco_hold_net_$delay_cells
   incr delay_cells
   puts "eco: delay cell before [get_full_name $pin], hold [get_property $path slack], setup $setup"
+}
+
+# Hold buffers load the nets they join, and at the top one beside a far
+# scan load gave a memory data input a 1.31 ns edge (run 016), so slew and
+# capacitance are repaired again, and setup by sizing alone.
+repair_design_all -slew_margin 15 -cap_margin 25
+if {[corner_slack slow max] < $eco_setup_margin} {
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -skip_buffering -skip_gate_cloning
 }
 
 # LEGALIZATION
