@@ -63,7 +63,7 @@
     "plusargs": [
       "+test=workload",
       "+test=loop +case=loop+edges",
-      "+test=average",
+      "+test=average +collide",
       "+test=commit_table",
       "+test=errors +case=errors+tail +ready=tail +pause=blocks",
       "+test=saturate +case=saturate+quant",
