@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 
-read_stage 5_3_eco.odb slow
+read_stage 5_4_mend.odb slow
 set_layers
 set block [ord::get_db_block]
 

@@ -1,4 +1,4 @@
-## part-synth ... part-gds     partition flow stages (synth scan floorplan macros pins grid place cts groute route eco final gds)
+## part-synth ... part-gds     partition flow stages (synth scan floorplan macros pins grid place cts groute route eco mend final gds)
 ## part-abstract              partition LEF and timing views for the top, from the routed partition
 ## top-synth ... top-gds       top-level flow stages, on the partition's abstract
 ## layout                     both levels from the netlists to GDS
@@ -57,7 +57,7 @@ FLOW_COMMON := $(SIG)/flow/common.tcl.sha
 # Every stage keeps its checkpoint.
 .PRECIOUS: $(FLOW)/%/1_synth.v $(FLOW)/%/1_synth.stamp $(FLOW)/%/2_1_scan.odb $(FLOW)/%/2_2_floorplan.odb $(FLOW)/%/2_3_macros.odb $(FLOW)/%/2_4_pins.odb \
   $(FLOW)/%/2_5_grid.odb $(FLOW)/%/3_1_global.odb $(FLOW)/%/3_2_stitch.odb $(FLOW)/%/3_place.odb \
-  $(FLOW)/%/4_cts.odb $(FLOW)/%/5_1_groute.odb $(FLOW)/%/5_2_route.odb $(FLOW)/%/5_3_eco.odb $(FLOW)/%/6_final.odb
+  $(FLOW)/%/4_cts.odb $(FLOW)/%/5_1_groute.odb $(FLOW)/%/5_2_route.odb $(FLOW)/%/5_3_eco.odb $(FLOW)/%/5_4_mend.odb $(FLOW)/%/6_final.odb
 
 # SYNTHESIS
 # A netlist that comes out the same keeps its date, so that a change of the
@@ -113,9 +113,14 @@ $(FLOW)/%/5_2_route.odb: $(FLOW)/%/5_1_groute.odb $(SIG)/flow/detail_route.tcl.s
 $(FLOW)/%/5_3_eco.odb: $(FLOW)/%/5_2_route.odb $(SIG)/flow/eco.tcl.sha $(SIG)/flow/routing.tcl.sha $(SIG)/constraints/%.func.sdc.sha $(SIG)/flow/%/config.tcl.sha $(FLOW_COMMON)
 	$(call openroad,$*,flow/eco.tcl,eco)
 
+# A second round mends what the ECO's own routing left over its slew and
+# capacitance limits, and routes only if it changed anything.
+$(FLOW)/%/5_4_mend.odb: $(FLOW)/%/5_3_eco.odb $(SIG)/flow/eco.tcl.sha $(SIG)/flow/routing.tcl.sha $(SIG)/constraints/%.func.sdc.sha $(SIG)/flow/%/config.tcl.sha $(FLOW_COMMON)
+	$(call openroad,$*,flow/eco.tcl,mend,ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_mend ECO_MEND_ONLY=1)
+
 # FILL, FINAL REPORTS AND GDS
 # Timing is reported in a session a corner, on extracted wires.
-$(FLOW)/%/6_final.odb: $(FLOW)/%/5_3_eco.odb $(SIG)/flow/final.tcl.sha $(SIG)/flow/%/config.tcl.sha $(FLOW_COMMON)
+$(FLOW)/%/6_final.odb: $(FLOW)/%/5_4_mend.odb $(SIG)/flow/final.tcl.sha $(SIG)/flow/%/config.tcl.sha $(FLOW_COMMON)
 	$(call openroad,$*,flow/final.tcl,final)
 
 $(FLOW)/%/reports/final_slow.txt: $(FLOW)/%/6_final.odb $(SIG)/flow/final_report.tcl.sha $(SIG)/constraints/%.func.sdc.sha $(FLOW_COMMON)
@@ -178,7 +183,7 @@ CHECK_TOP_ODB ?= $(FLOW)/$(TOP)/3_place.odb
 FLOORPLAN_AREAS := $(FLOW)/$(PART)/2_2_floorplan.odb $(FLOW)/$(TOP)/2_2_floorplan.odb
 
 # TARGETS
-.PHONY: part-synth part-scan part-floorplan part-macros part-pins part-grid part-place part-cts part-groute part-route part-eco part-final part-gds part-abstract
+.PHONY: part-synth part-scan part-floorplan part-macros part-pins part-grid part-place part-cts part-groute part-route part-eco part-mend part-final part-gds part-abstract
 part-synth: $(FLOW)/$(PART)/1_synth.v
 part-scan: $(FLOW)/$(PART)/2_1_scan.odb
 part-floorplan: $(FLOW)/$(PART)/2_2_floorplan.odb
@@ -190,11 +195,12 @@ part-cts: $(FLOW)/$(PART)/4_cts.odb
 part-groute: $(FLOW)/$(PART)/5_1_groute.odb
 part-route: $(FLOW)/$(PART)/5_2_route.odb
 part-eco: $(FLOW)/$(PART)/5_3_eco.odb
+part-mend: $(FLOW)/$(PART)/5_4_mend.odb
 part-final: $(FLOW)/$(PART)/6_final.odb $(FLOW)/$(PART)/reports/final_slow.txt $(FLOW)/$(PART)/reports/final_fast.txt
 part-gds: $(FLOW)/$(PART)/6_final.gds
 part-abstract: $(FLOW)/$(PART)/$(PART).lef $(PART_VIEWS)
 
-.PHONY: top-synth top-scan top-floorplan top-macros top-pins top-grid top-place top-cts top-groute top-route top-eco top-final top-gds
+.PHONY: top-synth top-scan top-floorplan top-macros top-pins top-grid top-place top-cts top-groute top-route top-eco top-mend top-final top-gds
 top-synth: $(FLOW)/$(TOP)/1_synth.v
 top-scan: $(FLOW)/$(TOP)/2_1_scan.odb
 top-floorplan: $(FLOW)/$(TOP)/2_2_floorplan.odb
@@ -206,6 +212,7 @@ top-cts: $(FLOW)/$(TOP)/4_cts.odb
 top-groute: $(FLOW)/$(TOP)/5_1_groute.odb
 top-route: $(FLOW)/$(TOP)/5_2_route.odb
 top-eco: $(FLOW)/$(TOP)/5_3_eco.odb
+top-mend: $(FLOW)/$(TOP)/5_4_mend.odb
 top-final: $(FLOW)/$(TOP)/6_final.odb $(FLOW)/$(TOP)/reports/final_slow.txt $(FLOW)/$(TOP)/reports/final_fast.txt
 top-gds: $(FLOW)/$(TOP)/6_final.gds
 
