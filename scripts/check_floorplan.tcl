@@ -242,7 +242,7 @@ if {$design eq "quorn_fld"} {
     if {!$ok} { lappend unbuffered [$bterm getName] }
   }
   result [expr {$ports > 0 && [llength $unbuffered] == 0}] "sample port buffers" \
-    "[expr {$ports - [llength $unbuffered]}] of $ports sample ports meet one buffer in the strip west of x [format %.2f $strip_east] and then the partition; not [lrange $unbuffered 0 4]"
+    "[expr {$ports - [llength $unbuffered]}] of $ports sample ports meet one buffer in the strip west of x [format %.2f $strip_east] and then the partition[expr {[llength $unbuffered] ? ", not [lrange $unbuffered 0 4]" : ""}]"
 }
 
 # ROUTING LAYERS
