@@ -94,9 +94,10 @@ Each row gives the failing case, its severity, the fix now in the design and the
    * - 13
      - SRAM input hold of up to 1 ns at slow is not budgeted.
      - moderate
-     - About 2,000 delay cells are budgeted and repaired at the macro pins.
-     - hold at slow, typical and fast in the sign-off runs of run 014: the partition passes (+0.075 ns at fast), and
-       so does the top
+     - In the partitions about 2,000 delay cells are budgeted and repaired at the macro pins. The top clocks its
+       two average memories 1 ns ahead of the registers that write them, so their inputs need no delay cells.
+     - hold at slow, typical and fast in the sign-off runs: the partition passes (+0.075 ns at fast, run 014), and
+       the top's flow reads +0.72 ns at the average memories after the tree (run 016)
    * - 14
      - Insertion delay of 3.6 to 4.5 ns would take the 4.35 ns output budgets.
      - none

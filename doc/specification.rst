@@ -113,7 +113,10 @@ Clocks, resets and test
 -----------------------
 
 One core clock tree drives the top's flops, the two average macros and the four partitions' ``clk`` pins. Each
-partition has its own tree, and the top balances against the insertion delay in the partitions' timing views.
+partition has its own tree, and the top balances against the insertion delay in the partitions' timing views. The
+two average macros are clocked 1 ns at slow ahead of the registers that write them, from the same branch, because
+they want up to 0.94 ns of input hold at slow and their inputs have over 6 ns of setup slack. Their read paths gain
+the same time.
 
 .. list-table::
    :header-rows: 1
