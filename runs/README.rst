@@ -189,11 +189,30 @@ with each corner in a session of its own. Cell area leaves out the macros and th
      - 0
      - 0 (sign-off)
      - 472,014
+   * - 016
+     - quorn_fld
+     - global route, sample strip and early memory clocks
+     - +0.016
+     - 0
+     - +0.028 / -0.246
+     - 0
+     - not run
+     - 464,169
+   * - 016
+     - quorn_fld
+     - ECO and mend round on its own route, no sign-off
+     - +0.056
+     - 0
+     - +0.231 / +0.057
+     - 0
+     - 0 (router)
+     - 467,197
 
 Records: ``001-first-synthesis.rst``, ``002-test-inputs-at-placement.rst``, ``003-top-port-buffers.rst``,
 ``004-placed-levels.rst``, ``008-outline-at-rtl-freeze.rst``, ``009-partition-congestion.rst``,
 ``010-partition-to-gds.rst``, ``011-partition-signoff.rst``, ``012-top-on-the-routed-partition.rst``,
-``013-eco-stage-and-signoff-timing.rst`` and ``014-clean-build-and-signoff.rst``. Records
+``013-eco-stage-and-signoff-timing.rst``, ``014-clean-build-and-signoff.rst``,
+``015-same-word-assertion-after-reset.rst`` and ``016-sample-strip-early-memory-clocks-and-eco-mend.rst``. Records
 005, 006 and 007 cover the scan and unknown-output checks, the flat timing and TopMetal2 checks, and the
 channel-table size. The placed levels are in ``fld_part-place.png`` and ``quorn_fld-place.png``, with cells in
 blue, macros in grey, and the areas closed to cells (macros, partitions, halos and channels) hatched. The routed
