@@ -205,12 +205,14 @@ def main():
     parser.add_argument("--no-control", action="store_true", help="skip the control mutants")
     args = parser.parse_args()
     names = args.names or list(PROOFS)
+    # sby runs inside each proof's folder, so a relative --out (as make passes it) must be made absolute.
+    out = Path(args.out).resolve()
     failures = 0
     for name in names:
         proof = PROOFS[name]
         depth = proof.get("depth", args.depth)
         timeout = proof.get("timeout", args.timeout)
-        verdict, seconds = run_proof(name, proof, proof["edits"], Path(args.out) / name, depth, timeout)
+        verdict, seconds = run_proof(name, proof, proof["edits"], out / name, depth, timeout)
         good = verdict == "PASS"
         if good and "check" in proof:
             good = globals()[proof["check"]]()
@@ -219,7 +221,7 @@ def main():
         failures += not good
         if args.no_control:
             continue
-        verdict, seconds = run_proof(name, proof, proof["control"], Path(args.out) / f"{name}.control", depth,
+        verdict, seconds = run_proof(name, proof, proof["control"], out / f"{name}.control", depth,
                                      timeout, control=True)
         good = verdict == "FAIL"
         print(f"{name + ' control':20s} {'differs' if good else 'NOT SHOWN TO DIFFER'}  ({verdict}, {seconds:.0f} s)")
