@@ -96,6 +96,13 @@ PROOFS = {
         "edits": [("    .rst_n     (apb_rst_n),\n    .scan_mode (scan_mode),\n", "    .rst_n     (apb_rst_n),\n    .scan_mode (1'b0),\n")],
         "control": [("    .rst_n     (link_in_n),\n    .scan_mode (scan_mode),\n", "    .rst_n     (link_in_n),\n    .scan_mode (1'b0),\n")],
     },
+    "part_rst_sync": {
+        "change": "rtl/rst_sync.v:12: u_rst_sync.stage1 is never reset",
+        "harness": "rst_sync.sv", "top": "proof_rst_sync", "module": "rst_sync", "file": "rtl/rst_sync.v", "rtl": [],
+        "edits": [("      stage1 <= 1'b0;\n", ""), ("      stage1 <= 1'b1;\n", ""),
+                  ("  // Scan mode hands", "  always @(posedge clk) begin\n    stage1 <= 1'b1;\n  end\n\n  // Scan mode hands")],
+        "control": [("      stage2 <= 1'b0;\n", "      stage2 <= 1'b1;\n")],
+    },
 
     "bank_gate_reset": {
         "change": "rtl/fld_bank.v:38: rst_n inverted in '~rst_n', in the logic of u_bank0.u_gate.en",
@@ -205,12 +212,14 @@ def main():
     parser.add_argument("--no-control", action="store_true", help="skip the control mutants")
     args = parser.parse_args()
     names = args.names or list(PROOFS)
+    # sby runs inside each proof's folder, so a relative --out (as make passes it) must be made absolute.
+    out = Path(args.out).resolve()
     failures = 0
     for name in names:
         proof = PROOFS[name]
         depth = proof.get("depth", args.depth)
         timeout = proof.get("timeout", args.timeout)
-        verdict, seconds = run_proof(name, proof, proof["edits"], Path(args.out) / name, depth, timeout)
+        verdict, seconds = run_proof(name, proof, proof["edits"], out / name, depth, timeout)
         good = verdict == "PASS"
         if good and "check" in proof:
             good = globals()[proof["check"]]()
@@ -219,7 +228,7 @@ def main():
         failures += not good
         if args.no_control:
             continue
-        verdict, seconds = run_proof(name, proof, proof["control"], Path(args.out) / f"{name}.control", depth,
+        verdict, seconds = run_proof(name, proof, proof["control"], out / f"{name}.control", depth,
                                      timeout, control=True)
         good = verdict == "FAIL"
         print(f"{name + ' control':20s} {'differs' if good else 'NOT SHOWN TO DIFFER'}  ({verdict}, {seconds:.0f} s)")
