@@ -157,6 +157,16 @@ A 3.5 ns input budget on ``smp_data`` lets the data arrive up to 3.5 ns after th
 register, which is 6.5 ns after the edge at the pin at slow. A chip whose own launching and capturing flops are
 clocked at that mean latency sees the budgets as they stand.
 
+The chip sees the top's registers, so this is the reference of the hand-off. Flat timing (``make check-flat-sta``)
+counts its port delays from the same registers, the top's own with the partitions' registers left out, and names
+the reference pin by the same rule. Counted from the mean over every register of the flat netlist instead, which
+lies 0.2 ns earlier at slow, the spectrometer bus inputs read −0.098 ns of hold on run 014; counted from the top's
+registers they read +0.093 ns.
+
+Behind each sample port the top has one buffer in a strip of its own rows between the die's west edge and the
+partitions, and it drives ``smp_ready`` the same way (run 016). At slow the port, that buffer and its wires take
+0.14 ns of the 0.5 ns that the partition's 4.0 ns budget leaves.
+
 .. list-table:: Top port budgets (constraints/quorn_fld.func.sdc; minimum delays 0 ns)
    :header-rows: 1
 
