@@ -7,6 +7,7 @@ source $::env(FLOW_DIR)/common.tcl
 # legalized, and only the nets whose pins changed or moved are routed again.
 set corners {slow fast}
 if {![info exists eco_setup_margin]} { set eco_setup_margin 0.05 }
+if {![info exists eco_hold_margin]} { set eco_hold_margin 0.05 }
 set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_2_route"}]
 set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_3_eco"}]
 set mend_only [expr {[info exists ::env(ECO_MEND_ONLY)] && $::env(ECO_MEND_ONLY)}]
@@ -142,11 +143,9 @@ if {!$mend_only} {
   if {[corner_slack slow max] < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
   }
-  # Hold works to 0.1 ns, because the routed wires of the new cells took back
-  # 56 ps of a 0.05 ns margin at fast on the top (run 016).
   set rounds 0
-  while {$rounds < 3 && ([corner_slack slow min] < 0.1 || [corner_slack fast min] < 0.1)} {
-    repair_timing -hold -hold_margin 0.1 -setup_margin 0.02 -skip_buffer_removal
+  while {$rounds < 3 && ([corner_slack slow min] < $eco_hold_margin || [corner_slack fast min] < $eco_hold_margin)} {
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.02 -skip_buffer_removal
     incr rounds
   }
 

@@ -50,6 +50,13 @@ set repair_margins {-cap_margin 20}
 # registers that write them, they need no hold cells, and their read paths
 # gain the same time.
 set cts_hold_repair 0                  ;# hold is repaired at global route
+
+# ECO
+# The routed wires of the ECO's new cells took back 56 ps of a 0.05 ns hold
+# margin at fast (run 016), so the top's ECO works to 0.1 ns. In the
+# partition that margin put hold buffers on memory read data, whose pins
+# then went over their 64 fF limit (run 017), so it keeps 0.05 ns.
+set eco_hold_margin 0.1
 set macro_clock_advance 1.0            ;# ns at slow
 
 # SCAN
