@@ -207,12 +207,31 @@ with each corner in a session of its own. Cell area leaves out the macros and th
      - 0
      - 0 (router)
      - 467,197
+   * - 017
+     - fld_part
+     - make signoff from a clean checkout, SIGNOFF FAIL (electrical)
+     - +0.044
+     - 0
+     - +0.307 / +0.104
+     - 0
+     - 0 (sign-off)
+     - 345,222
+   * - 017
+     - quorn_fld
+     - make signoff from a clean checkout, stopped in the ECO
+     - -0.942
+     - -15.56
+     - +0.214 / +0.037
+     - 0
+     - 0 (router)
+     - 475,409
 
 Records: ``001-first-synthesis.rst``, ``002-test-inputs-at-placement.rst``, ``003-top-port-buffers.rst``,
 ``004-placed-levels.rst``, ``008-outline-at-rtl-freeze.rst``, ``009-partition-congestion.rst``,
 ``010-partition-to-gds.rst``, ``011-partition-signoff.rst``, ``012-top-on-the-routed-partition.rst``,
 ``013-eco-stage-and-signoff-timing.rst``, ``014-clean-build-and-signoff.rst``,
-``015-same-word-assertion-after-reset.rst`` and ``016-sample-strip-early-memory-clocks-and-eco-mend.rst``. Records
+``015-same-word-assertion-after-reset.rst``, ``016-sample-strip-early-memory-clocks-and-eco-mend.rst`` and
+``017-make-signoff-from-a-clean-checkout.rst``. Records
 005, 006 and 007 cover the scan and unknown-output checks, the flat timing and TopMetal2 checks, and the
 channel-table size. The placed levels are in ``fld_part-place.png`` and ``quorn_fld-place.png``, with cells in
 blue, macros in grey, and the areas closed to cells (macros, partitions, halos and channels) hatched. The routed
