@@ -210,6 +210,16 @@ set mend_buffers 0
 dict for {net pin} $drivers {
   set inst [[sta::sta_to_db_pin $pin] getInst]
   set master [[$inst getMaster] getName]
+  # A buffer behind a memory output only adds delay to its read path, which
+  # in the partition has a few tens of picoseconds (run 017), so such a miss
+  # is mended only where that path has 0.3 ns to spare.
+  if {[[$inst getMaster] isBlock]} {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack < 0.3} {
+      puts "eco: [get_full_name $pin] left, setup slack [expr {$slack eq "" ? "unknown" : [format %.3f $slack]}] ns"
+      continue
+    }
+  }
   set stronger ""
   if {[regexp {^(.*)_(\d+)$} $master -> base drive]} {
     foreach size {2 4 8 16} {
@@ -222,7 +232,7 @@ dict for {net pin} $drivers {
     puts "eco: [$inst getName] from $master to $stronger for [get_full_name $pin]"
     continue
   }
-  set box [$inst getBBox]
+  set box [[sta::sta_to_db_pin $pin] getBBox]
   set dbu [$block getDbUnitsPerMicron]
   insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $net] \
     -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
