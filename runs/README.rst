@@ -230,8 +230,8 @@ Records: ``001-first-synthesis.rst``, ``002-test-inputs-at-placement.rst``, ``00
 ``004-placed-levels.rst``, ``008-outline-at-rtl-freeze.rst``, ``009-partition-congestion.rst``,
 ``010-partition-to-gds.rst``, ``011-partition-signoff.rst``, ``012-top-on-the-routed-partition.rst``,
 ``013-eco-stage-and-signoff-timing.rst``, ``014-clean-build-and-signoff.rst``,
-``015-same-word-assertion-after-reset.rst``, ``016-sample-strip-early-memory-clocks-and-eco-mend.rst`` and
-``017-make-signoff-from-a-clean-checkout.rst``. Records
+``015-same-word-assertion-after-reset.rst``, ``016-sample-strip-early-memory-clocks-and-eco-mend.rst``, ``017-make-signoff-from-a-clean-checkout.rst`` and
+``018-signoff-of-the-mended-layouts.rst``. Records
 005, 006 and 007 cover the scan and unknown-output checks, the flat timing and TopMetal2 checks, and the
 channel-table size. The placed levels are in ``fld_part-place.png`` and ``quorn_fld-place.png``, with cells in
 blue, macros in grey, and the areas closed to cells (macros, partitions, halos and channels) hatched. The routed
