@@ -27,11 +27,21 @@ Every check that had ended when this record was written passed:
    PASS  gatesim      24 of 24 items passed
    PASS  mutants       2 of 2 items passed
 
-and lock, design, size, structure, placement, equiv, parasitics, corners, crossings, grid, bench, rtl, coverage,
-power, exceptions, constrained, sdc and macros. The mutant survivors are those of run 014 less the U and V average
-memory enabled in scan mode, which the bench's new scan-mode step catches (17 of 20 control mutants). DRC, LVS and
-the check of the levels were still running, more than an hour into the DRC decks on a loaded machine, and are not
-judged here.
+The worst paths in sign-off's timing reports (func mode):
+
+::
+
+   setup, slow   +0.0564 ns  u_merger.swapped[1]$_DFF_PN0_ to u_framer.u_fifo.g_entry[3].u_gate.u_cell
+                 +0.0783 ns  g_port[0].u_port.rvalid$_DFF_PN0_ to u_framer.u_fifo.g_entry[9].entry[38]$_DFF_P_
+   hold, fast    +0.0566 ns  u_merger.g_slice[3].slice[0]$_DFF_P_ to u_framer.u_fifo.g_entry[2].entry[59]$_DFF_P_
+                 +0.0602 ns  u_regs.u_block_inc_int.q[3]$_DFF_PN0_ to u_regs.u_active.q[35]$_DFF_PN0_
+   hold, slow    +0.1806 ns; hold, typ +0.1302 ns
+
+Lock, design, size, structure, placement, equiv, parasitics, corners, crossings, grid, bench, rtl, coverage, power,
+exceptions, constrained, sdc and macros passed too. The mutant survivors are those of run 014 less the U and V
+average memory enabled in scan mode, which the bench's new scan-mode step catches (17 of 20 control mutants). DRC,
+LVS and the check of the levels were still running, more than an hour into the DRC decks on a loaded machine, and
+are not judged here.
 
 The own checks on the same layout, with the sign-off run's netlist and parasitics and run 014's partition:
 
