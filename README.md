@@ -7,66 +7,89 @@ The top (`quorn_fld`) drains the four sub-band profiles at every rotation, strea
 and keeps a running average that software requests over APB. The block holds 18 SRAM macros and passes the
 spectrometer's 288-bit bus through two register stages.
 
-![Routed partition](runs/fld_part-route-small.png)
+![Routed top](runs/quorn_fld-route-small.png)
 
 ## Status
 
-The block is **not signed off**: the partition is, and the top is not yet. Figures are from the clean build and the
-sign-off runs of run 014 (runs/014-clean-build-and-signoff.rst): the partition built at commit 1a1311d and signed
-off at 0d9750e, the top built at 9fbb631 and signed off at d5d9bd4. The RTL is frozen at commit 216dc6b.
+The block is **not signed off**. No single `make signoff` from a clean checkout has yet given SIGNOFF PASS at both
+levels. The figures below name their runs: run 014 (the clean build of the last session, top built at 9fbb631 and
+partition at 1a1311d), run 016 (the top rebuilt on run 014's partition with the sample strip, the early memory
+clocks and the ECO's mend rounds, built stage by stage from commit 66b3f27's flow), run 017 (`make -j2 signoff`
+from a clean checkout of commit 5cb24b5) and run 018 (the sign-off of run 016's top, and the partition rebuilt with
+the flow of commit aed12cb). The RTL is frozen at commit 216dc6b, apart from the memory wrapper's
+simulation-only reset input of run 015.
 
-- **Partition (`fld_part`): SIGNOFF PASS.** Its whole `signoff` run passes all 29 checks that apply, DRC, LVS, IR
-  drop, routing, antenna, equivalence, crossings, gate-level runs, coverage and mutants among them.
-- **Top (`quorn_fld`): SIGNOFF OPEN.** It reaches GDS on the signed-off partition, and its `signoff` run leaves
-  three checks open, each listed in signoff/pending: setup by 32 ps at one endpoint of the output queue, electrical
-  (edges into two average-memory inputs, nine register outputs over 300 fF, and the 160 sample ports that run
-  straight to the partitions' pins), and one gate-level run from an all-ones start. The other 27 checks pass, DRC, LVS, IR drop, routing,
-  clocks, crossings, equivalence, bench, coverage, mutants and the check of its hardened partitions among them.
+- **Partition (`fld_part`).** Run 014's layout passes all 29 checks of its `signoff` run. In run 017 the ECO worked
+  hold to 0.1 ns, and its sign-off failed one check, electrical (two pins up to 305.8 fF against 300 fF and 66.8 fF
+  against 64 fF). With the margin back at 0.05 ns and the mend rounds (run 018) it misses one memory output by
+  0.62 fF (64.62 fF against 64), which the flow's own extraction read under the limit.
+- **Top (`quorn_fld`).** Run 016's layout, on run 014's partition, passes every check of its `signoff` run that had
+  ended when these figures were written (run 018): slack, electrical, clocks, IR drop, routing, antenna, gate-level
+  runs, coverage, mutants and the rest. DRC, LVS and the check of the levels were still running. Flat timing, clock
+  levels, scan shift and TopMetal2 spacing pass on it too. In run 017 the top, built on that run's partition,
+  stopped in its ECO at −0.942 ns setup, before the mend rounds existed, and `make signoff` ended there.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | partition setup at slow 1.08 V 125 C | 8.695 ns, 260 ps uncertainty, 5% OCV | +0.038 ns | run 014, partition sign-off |
 | partition hold at slow, typical and fast | 50 ps uncertainty | +0.075 ns (fast) | run 014, partition sign-off |
 | partition IR drop per rail | 1.5% | 0.060% VDD, 0.049% VSS | run 014, partition sign-off |
-| partition DRC, LVS, routing, antennas | clean | clean (SRAMs as the kit's black boxes) | run 014, partition sign-off |
-| top setup at slow 1.08 V 125 C | 8.695 ns, 260 ps uncertainty, 5% OCV | −0.032 ns, one endpoint | run 014, top sign-off |
-| top hold at slow, typical and fast | 50 ps uncertainty | +0.014 ns | run 014, top sign-off |
-| top IR drop per rail | 1.5% | 0.143% VDD, 0.117% VSS | run 014, top sign-off |
-| top LVS, routing, antennas, clocks | clean | pass | run 014, top sign-off |
-| top DRC | clean | clean (the partitions' GDS included, SRAMs as the kit's black boxes) | run 014, top sign-off |
-| flat timing of the whole block | met | setup −0.044 ns (1 endpoint), hold −0.098 ns on the spectrometer bus inputs | run 014, `make check-flat-sta` |
-| TopMetal2 spacing (TM2.bR) in the final GDS | none under 5 um | 0 violations | run 014, `make check-tm2` |
-| sustained sample rate | 455 MS/s or more | 460.0 MS/s | run 014, bench run `test=workload` |
-| coverage | 90% of lines and branches | partition 100% / 98.8%, top 100% / 99.1% | run 014 |
-| mutants | 26 of 30 and 14 of 20 | partition 29 and 18, top 27 and 16 | run 014 |
+| partition DRC, LVS, routing, antennas | clean | clean (SRAMs as the kit's black boxes) | run 014 and run 017, partition sign-off |
+| partition slew, capacitance, fanout | Liberty limits | pass in run 014; two pins over in run 017, one by 0.62 fF in run 018 | partition sign-off |
+| top setup at slow 1.08 V 125 C | 8.695 ns, 260 ps uncertainty, 5% OCV | +0.056 ns | run 018, top sign-off of run 016's layout |
+| top hold at slow, typical and fast | 50 ps uncertainty | +0.057 ns (fast) | run 018, top sign-off of run 016's layout |
+| top slew, capacitance, fanout | Liberty limits | pass | run 018 |
+| top IR drop per rail | 1.5% | pass | run 018 |
+| top routing, antennas, clocks | clean | pass | run 018 |
+| top DRC and LVS | clean | clean in run 014; not judged on run 016's layout (run 018 still running) | top sign-off |
+| sample ports | a buffer between every port and the logic | all 160, in a strip of top rows | run 016 floorplan check, run 018 sign-off |
+| flat timing of the whole block | met | setup +0.038 ns, hold +0.057 ns (fast), both modes | run 018, `make check-flat-sta` |
+| cross-level clocks | boundary skew as specified | pass, largest 0.385 ns | run 018, `make check-clock-levels` |
+| scan shift through every chain | all chains | 21 top and 4 partition chains pass | run 018, `make check-scan` |
+| TopMetal2 spacing (TM2.bR) in the final GDS | none under 5 um | 0 violations | run 018, `make check-tm2` |
+| sustained sample rate | 455 MS/s or more | 460 MS/s | run 018, bench run `test=workload` |
+| coverage | 90% of lines and branches | partition 100% / 100%, top pass (3 of 3 items) | run 017 (partition), run 018 (top) |
+| mutants | 26 of 30 and 14 of 20 | partition 28 and 18, top 27 and 17 | run 017 (partition), run 018 (top) |
 | partition cells at synthesis | planned 17,500 | 17,554 at `CHANS` = 8 | runs/007-channel-table-size.rst |
-| outline | rectangular, near 4:3 | 3,300.96 x 2,475.9 um die (4:3), 3,260.64 x 2,438.1 um core | run 014, floorplan check |
-| flat utilization at the floorplan | 52% | 52.05% | run 014, floorplan check |
-| channels between partitions | at most 40 um | 37.8 um | runs/008-outline-at-rtl-freeze.rst |
-| sky130 reference at 100 MHz | netlist passes the top testbench | 12 of 12 runs pass; meets tt and ff, misses ss by 3.00 ns on no SRAM arc; 139 mW at tt with a default activity (estimate) | runs/reference-100mhz.rst |
+| outline | rectangular, near 4:3 | 3,300.96 x 2,475.9 um die (4:3), 3,260.64 x 2,438.1 um core | run 016, floorplan check |
+| flat utilization at the floorplan | 52% | 52.05% | run 016, floorplan check |
+| channels between partitions | at most 40 um | 37.8 um | run 016, floorplan check |
+| detailed routing of the top | | 42 min, two antenna rounds (run 014: 71 min, three) | run 016 |
+| sky130 reference at 100 MHz | netlist passes the top testbench | 12 of 12 runs pass at commit c67faae; meets tt and ff, misses ss by 3.00 ns (3.66 ns after the wrapper change of run 015), no SRAM arc among the misses; 139 mW at tt with a default activity (estimate) | runs/reference-100mhz.rst, run 015 |
+
+Closed in runs 015 to 018:
+
+- Every sample port and `smp_ready` has a buffer of the top's own, in a strip of top rows at the west edge.
+- The average memories are clocked 1 ns ahead of the registers that write them, so their inputs need no hold
+  cells, and no slew miss is left at them.
+- The ECO mends, on routed wires, the slew and capacitance misses that repair leaves, in a second round too.
+- Flat timing counts its port delays from the top's registers, as the top's sign-off does, and passes.
+- The memory wrapper's same-word check waits for the partition's reset; the top's gate-level runs pass from all
+  ones, and `make check-collision` shows the check firing once the loop's forwarding is broken.
+- The bench places table writes, counter clears, swaps, seed waits and a start in the cycles where they meet
+  other requests, for every row of the interface specification's table "Where requests meet", at RTL and on both
+  netlists, and it catches the U and V average memory enabled in scan mode.
+- Detailed routing of the top takes 42 minutes instead of 71, with diodes placed at global route.
 
 Open items:
 
-- The top's three sign-off misses above. A second ECO round on the routed top is the next step for setup and the
-  electrical items. The same-word check of the memory wrapper must move where it can wait for reset.
-- Flat timing fails hold at the spectrometer bus inputs by up to 0.098 ns, because the flat session counts port
-  delays from the mean clock arrival of all registers, which lies 0.2 ns before the top's own; the budget of these
-  ports at the flat level is open.
-- Surviving mutants: at the top the drain's and merger's never-reset flags, bit 19 of a drop counter, two test-mode
-  mutants, a port's configuration flag and a drain clear bit; in the partition a channel-table entry's reset, the
-  swap constant of the accumulator and the bank gate's reset term. Both levels pass their mutant bars, but these
-  mutants have no test that catches them. Reading the RTL against the specification, only one of them (the U and V
-  average memory enabled in scan mode) changes a specified behaviour at the ports; the never-reset flags are
-  flushed by the clock edges of any reset of the specified length, bit 19 of the counter changes only at its full
-  count of 2^32 - 1 drops, and the clear bit changes only the order of the bins cleared. This reading is not a
-  proof, and the test for the scan-mode case has not been run to the end.
+- One `make signoff` from a clean checkout of the current commit, which the mend rounds and the partition's hold
+  margin have not yet had. Run 017 showed that the top's setup through the output queue's write data moves by
+  0.6 ns at detailed route when the partition's views change, because that data fans out to 1,056 flops across the
+  framer. The ECO's mend now buffers such a driver on its routed wires, but the path has no structural margin.
+- The partition's memory output 0.62 fF over its limit after the mend (the mend needs a margin below each limit),
+  and the top's DRC, LVS and levels check on run 016's layout.
+- Mutants: the top's survivors are answered by proofs (scripts/mutant_proofs, `make check-mutant-proofs`), except
+  bit 19 of a drop counter, which acts only at a full count of 2^32 - 1 drops. In the partition the bank clock-gate
+  enable proof does not close, and the reset synchronizer's first stage without reset is not equivalent; both stand
+  in signoff/pending, so `make check-mutant-proofs` fails.
 - The hand-off's Liberty models are written without OCV derates, and their input setup and hold requirements lie
   up to 0.31 ns (top) and 0.22 ns (partition) below the routed levels' at slow, against a 50 ps bound
-  (integration notes, section Port budgets).
+  (`make check-handoff-timing` fails; integration notes, section Port budgets). The hand-off views are still those of
+  run 014.
 - The flow's extraction is OpenROAD's with the kit's nominal rules, scaled as `signoff` scales it; no other
-  extractor was compared.
-- The bench cannot place a table or counter write in the exact cycle of the matching event, and scan shift is
-  simulated without delays.
+  extractor was compared. Scan shift is simulated without delays.
+- Release 1.0 waits for the closing `make signoff`.
 
 ## Tools
 
@@ -81,14 +104,15 @@ KLayout, Python 3 with NumPy, and the IHP SG13G2 and sky130 PDKs under `$PDK_ROO
 | `bash .ci/run` | the CI checks: lock, model, cases, bench, coverage and mutants per level, partition flow, early sign-off |
 | `make cases`, `make model-test` | regenerate tests/cases from the reference model, and its self-check |
 | `make part-place`, `make top-place` | each level's flow through global placement |
-| `make part-gds`, `make top-gds` | each level through clock tree, routing, ECO, fill and GDS |
+| `make part-gds`, `make top-gds` | each level through clock tree, routing, ECO, the ECO's mend round, fill and GDS |
 | `make part-abstract`, `make top-abstract` | each level's LEF and timing views |
 | `make handoff` | every signed-off view of both levels in build/handoff with a manifest; fails on a view not from the signed-off database |
 | `make check-handoff-timing`, `make handoff-clock-latency` | the hand-off's timing models against the routed levels per port group; each level's clock insertion delay |
 | `make check-port-table` | every memory and clock-gate wrapper of the sky130 reference against the final netlists |
-| `make signoff` | both levels from the RTL to GDS, `signoff` on each, then the own layout checks (run 014 ran these steps one by one; the target has not yet run as one command) |
+| `make -j2 signoff` | both levels from the RTL to GDS, `signoff run --record` on each, then every own check; fails unless both give SIGNOFF PASS and every check passes (run 017 ran it once, to a failed ECO) |
 | `make check-floorplan-part`, `make check-floorplan-top` | floorplan and scan targets of a placed level |
 | `make check-scan`, `make check-x` | scan shift through every chain, four-state run of the RTL |
+| `make check-collision`, `make check-mutant-proofs` | the same-word assertion firing on a copy with the loop's forwarding broken; equivalence proofs of surviving mutants |
 | `make check-flat-sta`, `make check-clock-levels`, `make check-tm2` | flat timing, cross-level clocks, TopMetal2 spacing |
 | `make reference reference-sim` | the sky130 reference netlist and its bench runs |
 | `signoff run signoff/fld_part.toml` | sign-off of the partition, then `signoff/quorn_fld.toml` for the top |
