@@ -81,6 +81,10 @@ left on its own extraction. Sign-off then read one pin 0.62 fF over:
            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_bank0.u_macro0.u_macro/B_DOUT[10] 64.62 fF
                 (at most 64)
 
-The flow's own extraction read that pin under its limit, so the mend needs a small margin below each limit. Lock,
-design, size, structure, antenna, placement, grid, equiv, crossings, parasitics, corners and slack passed; the rest
-of that sign-off run had not ended when this record was written.
+The flow's own extraction read that pin under its limit, so the mend needs a small margin below each limit. The
+other 28 checks passed, DRC, LVS, IR drop (0.060%), gate-level runs, coverage (100% of lines and branches) and
+mutants (28 of 30 and 18 of 20) among them, with setup +0.044 ns, hold +0.067 ns and 26.5 mW:
+
+::
+
+   SIGNOFF FAIL fld_part (not signed off): 28 passed; failed: electrical

@@ -21,8 +21,8 @@ simulation-only reset input of run 015.
 
 - **Partition (`fld_part`).** Run 014's layout passes all 29 checks of its `signoff` run. In run 017 the ECO worked
   hold to 0.1 ns, and its sign-off failed one check, electrical (two pins up to 305.8 fF against 300 fF and 66.8 fF
-  against 64 fF). With the margin back at 0.05 ns and the mend rounds (run 018) it misses one memory output by
-  0.62 fF (64.62 fF against 64), which the flow's own extraction read under the limit.
+  against 64 fF). With the margin back at 0.05 ns and the mend rounds (run 018) it passes 28 checks and misses
+  one memory output by 0.62 fF (64.62 fF against 64), which the flow's own extraction read under the limit.
 - **Top (`quorn_fld`).** Run 016's layout, on run 014's partition, passes every check of its `signoff` run that had
   ended when these figures were written (run 018): slack, electrical, clocks, IR drop, routing, antenna, gate-level
   runs, coverage, mutants and the rest. DRC, LVS and the check of the levels were still running. Flat timing, clock
