@@ -40,8 +40,8 @@ The worst paths in sign-off's timing reports (func mode):
 Lock, design, size, structure, placement, equiv, parasitics, corners, crossings, grid, bench, rtl, coverage, power,
 exceptions, constrained, sdc and macros passed too. The mutant survivors are those of run 014 less the U and V
 average memory enabled in scan mode, which the bench's new scan-mode step catches (17 of 20 control mutants). DRC,
-LVS and the check of the levels were still running, more than an hour into the DRC decks on a loaded machine, and
-are not judged here.
+LVS and the check of the levels had not ended after two hours, with one DRC deck still running, and the run was
+stopped there, so they are not judged here.
 
 The own checks on the same layout, with the sign-off run's netlist and parasitics and run 014's partition:
 

@@ -25,9 +25,10 @@ simulation-only reset input of run 015.
   one memory output by 0.62 fF (64.62 fF against 64), which the flow's own extraction read under the limit.
 - **Top (`quorn_fld`).** Run 016's layout, on run 014's partition, passes every check of its `signoff` run that had
   ended when these figures were written (run 018): slack, electrical, clocks, IR drop, routing, antenna, gate-level
-  runs, coverage, mutants and the rest. DRC, LVS and the check of the levels were still running. Flat timing, clock
-  levels, scan shift and TopMetal2 spacing pass on it too. In run 017 the top, built on that run's partition,
-  stopped in its ECO at −0.942 ns setup, before the mend rounds existed, and `make signoff` ended there.
+  runs, coverage, mutants and the rest. DRC, LVS and the check of the levels had not ended when that run was
+  stopped. Flat timing, clock levels, scan shift and TopMetal2 spacing pass on it too. In run 017 the top, built on
+  that run's partition, stopped in its ECO at −0.942 ns setup, before the mend rounds existed, and `make signoff`
+  ended there.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -41,7 +42,7 @@ simulation-only reset input of run 015.
 | top slew, capacitance, fanout | Liberty limits | pass | run 018 |
 | top IR drop per rail | 1.5% | pass | run 018 |
 | top routing, antennas, clocks | clean | pass | run 018 |
-| top DRC and LVS | clean | clean in run 014; not judged on run 016's layout (run 018 still running) | top sign-off |
+| top DRC and LVS | clean | clean in run 014; not judged on run 016's layout (run 018 stopped before they ended) | top sign-off |
 | sample ports | a buffer between every port and the logic | all 160, in a strip of top rows | run 016 floorplan check, run 018 sign-off |
 | flat timing of the whole block | met | setup +0.038 ns, hold +0.057 ns (fast), both modes | run 018, `make check-flat-sta` |
 | cross-level clocks | boundary skew as specified | pass, largest 0.385 ns | run 018, `make check-clock-levels` |
@@ -78,7 +79,7 @@ Open items:
   0.6 ns at detailed route when the partition's views change, because that data fans out to 1,056 flops across the
   framer. The ECO's mend now buffers such a driver on its routed wires, but the path has no structural margin.
 - The partition's memory output 0.62 fF over its limit after the mend (the mend needs a margin below each limit),
-  and the top's DRC, LVS and levels check on run 016's layout.
+  and the top's DRC, LVS and levels check, which run 018 did not reach on run 016's layout.
 - Mutants: the top's survivors are answered by proofs (scripts/mutant_proofs, `make check-mutant-proofs`), except
   bit 19 of a drop counter, which acts only at a full count of 2^32 - 1 drops. In the partition the bank clock-gate
   enable proof does not close, and the reset synchronizer's first stage without reset is not equivalent; both stand
