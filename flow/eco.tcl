@@ -151,10 +151,14 @@ if {!$mend_only} {
 
   # Hold repair can leave a few endpoints in each round (RSZ-0064). Each one
   # left, with a setup slack of at least 1 ns, gets a delay cell in front of it,
-  # or in front of its port buffer.
+  # or in front of its port buffer. The paths are read first, because any
+  # later timing query or edit invalidates them.
   set delay_cells 0
-  foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
-    set pin [get_property $path endpoint]
+  set endpoints [lmap path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    list [get_property $path endpoint] [get_property $path slack]
+  }]
+  foreach endpoint $endpoints {
+    lassign $endpoint pin hold
     # At an output port the delay cell goes in front of the buffer that drives it.
     if {[$pin is_top_level_port]} {
       set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
@@ -171,7 +175,7 @@ if {!$mend_only} {
       -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
       -buffer_name eco_hold_buf_$delay_cells -net_name eco_hold_net_$delay_cells
     incr delay_cells
-    puts "eco: delay cell before [get_full_name $pin], hold [get_property $path slack], setup $setup"
+    puts "eco: delay cell before [get_full_name $pin], hold $hold, setup $setup"
   }
 
   # Hold buffers load the nets they join, and at the top one beside a far
@@ -205,6 +209,36 @@ foreach line [split $misses \n] {
   if {$iterm eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
   if {[get_property $pin direction] eq "output"} { dict set drivers [get_full_name $net] $pin } else { dict lappend loads [get_full_name $net] $pin }
 }
+
+# The check above passes a pin less than 1 fF over its limit, which it reads
+# as zero slack, and sign-off failed a memory output at 64.62 fF against 64
+# (run 018). Memory outputs are therefore measured here, and mended above 97%
+# of their Liberty limit.
+set memory_cap_share 0.97
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni $macro_names} continue
+  set library [open $pdk/sg13g2_sram/lib/${master}_[lindex [dict get $corner_names slow] 1].lib]
+  set limits [regexp -all -inline {max_capacitance\s*:\s*([\d.]+)} [read $library]]
+  close $library
+  if {![llength $limits]} { utl::error FLW 84 "no capacitance limit in the Liberty view of $master" }
+  set limit [tcl::mathfunc::min {*}[lmap {match value} $limits {set value}]]
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || $net eq "NULL"} continue
+    sta::redirect_string_begin
+    report_net -digits 4 [get_full_name $net]
+    set text [sta::redirect_string_end]
+    if {![regexp {Total capacitance: [\d.]+-([\d.]+)} $text -> load]} {
+      utl::error FLW 85 "report_net gave no total capacitance for [get_full_name $net]"
+    }
+    if {$load > $limit * $memory_cap_share && ![dict exists $drivers [get_full_name $net]]} {
+      dict set drivers [get_full_name $net] $pin
+      puts "eco: [get_full_name $pin] drives [format %.4f $load] pF, limit $limit"
+    }
+  }
+}
+
 set upsized 0
 set mend_buffers 0
 dict for {net pin} $drivers {
