@@ -36,7 +36,14 @@ signoff-top: layout
 	@rm -f $(SIGNOFF_LOG)/signoff-quorn_fld.*
 	$(call signoff_level,quorn_fld)
 
-signoff: signoff-part signoff-top
+# The top's LVS takes the partition's own sign-off as the proof that the
+# partition is clean, so in one run the top is judged after the partition.
+.PHONY: signoff-levels
+signoff-levels: signoff-part layout
+	@rm -f $(SIGNOFF_LOG)/signoff-quorn_fld.*
+	$(call signoff_level,quorn_fld)
+
+signoff: signoff-levels
 	$(call step,check-scan,$(MAKE) --no-print-directory check-scan SCAN_STAGE=6_final)
 	$(call step,check-x,$(MAKE) --no-print-directory check-x)
 	$(call step,check-collision,$(MAKE) --no-print-directory check-collision)

@@ -82,8 +82,9 @@ Open items:
   and the top's DRC, LVS and levels check, which run 018 did not reach on run 016's layout.
 - Mutants: the top's survivors are answered by proofs (scripts/mutant_proofs, `make check-mutant-proofs`), except
   bit 19 of a drop counter, which acts only at a full count of 2^32 - 1 drops. In the partition the bank clock-gate
-  enable proof does not close, and the reset synchronizer's first stage without reset is not equivalent; both stand
-  in signoff/pending, so `make check-mutant-proofs` fails.
+  enable proof does not close, and the reset synchronizer's first stage without reset is not equivalent, so
+  `make check-mutant-proofs` fails. They are listed here rather than in signoff/pending, which holds only items of
+  the sign-off command.
 - The hand-off's Liberty models are written without OCV derates, and their input setup and hold requirements lie
   up to 0.31 ns (top) and 0.22 ns (partition) below the routed levels' at slow, against a 50 ps bound
   (`make check-handoff-timing` fails; integration notes, section Port budgets). The hand-off views are still those of
