@@ -76,6 +76,43 @@ global_route -end_incremental -congestion_report_file $build/reports/congestion_
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 
+# HOLD AT THE ENDPOINTS
+# At the top, repair put its hold cells on nets that also carry long paths
+# (the merger's slices: a delay cell on a lane register's output and on an
+# adder's sum), and setup fell from +0.083 to -0.305 ns (run 017). There a
+# delay cell goes in front of each hold endpoint alone, where that endpoint
+# has 1 ns of setup to spare, two rounds at most. Repair then takes what is
+# left.
+if {[info exists hold_at_endpoints] && $hold_at_endpoints} {
+  set dbu [$block getDbUnitsPerMicron]
+  set delay_cells 0
+  for {set round 0} {$round < 2} {incr round} {
+    # The paths are read first, because any later timing query or edit
+    # invalidates them.
+    set endpoints [lmap path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.1] {
+      get_property $path endpoint
+    }]
+    set pins {}
+    foreach pin $endpoints {
+      if {[$pin is_top_level_port]} continue
+      set setup [get_property $pin slack_max]
+      if {$setup ne "" && $setup >= 1.0} { lappend pins $pin }
+    }
+    set inserted 0
+    foreach pin $pins {
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+        -buffer_name endpoint_hold_$delay_cells -net_name endpoint_hold_net_$delay_cells
+      incr delay_cells
+      incr inserted
+    }
+    puts "hold at the endpoints, round $round: $inserted delay cells"
+    if {!$inserted} break
+    estimate_parasitics -global_routing
+  }
+}
+
 # Hold repair can leave a few endpoints in each round (RSZ-0064), so it runs
 # again while any remain, three rounds at most.
 set rounds 0

@@ -36,7 +36,11 @@ set flow_sdc constraints/quorn_fld.func.sdc
 # The routed top's extraction found 114 outputs over their capacitance limit
 # that the estimates before routing had passed, on the long nets of the
 # spine, so repair keeps a fifth of the limit in hand.
-set repair_margins {-cap_margin 20}
+set repair_margins {-cap_margin 20 -max_wire_length 500}
+# Repair's own wire limit here was 1,471 um, so single gates drove the output
+# queue's write data and its read select across the framer, 0.24 pF at a
+# 3 ns edge. At 500 um setup at global route went from -0.305 to +0.036 ns
+# on run 017's placement, for 1,800 more buffers.
 # flow_max_slew is left unset. A 1 ns limit made the paths into the average
 # memories so much faster that hold at global route fell from -1.6 to
 # -2.9 ns before repair, and the delay cells that repair then put into the
@@ -50,6 +54,7 @@ set repair_margins {-cap_margin 20}
 # registers that write them, they need no hold cells, and their read paths
 # gain the same time.
 set cts_hold_repair 0                  ;# hold is repaired at global route
+set hold_at_endpoints 1                ;# delay cells at hold endpoints, global route
 
 # ECO
 # The routed wires of the ECO's new cells took back 56 ps of a 0.05 ns hold
