@@ -232,6 +232,10 @@ nets run on TopMetal1. The two 512x64 macros sit east of the corridor at mid-hei
 other across the merger. The framer sits south of them against the east edge, at the ``prof_*`` pins. The APB
 bridge, register file and phase predictor sit at the north end below the APB pins. Macro halos are 10 um.
 
+The framer's queue spreads over about 800 um below the lower macro, and its write data and read select reach all
+16 entries. Repair at the top therefore buffers every net longer than 500 um, so that no single gate drives such a
+net across the framer.
+
 Partitions route on Metal1 to Metal5, place their grid on Metal5 and TopMetal1, and bring their supply pins out on
 TopMetal1. The top routes up to TopMetal1 and owns TopMetal2 for power. Metal5 straps cross every SRAM's Metal4
 supply pins. TopMetal2 lines keep 5 um apart where one is wider than 5 um and they run side by side for over 50 um

@@ -163,6 +163,49 @@ The 324 slew violations are the SRAM address pins against the macro's 0.04 ns li
 pins that ``check_setup`` reports are the ``clk1`` pins of the average macros, which are tied low with port 1
 unused.
 
+Rebuild after the wrapper change
+--------------------------------
+
+Since the figures above, the RTL changed in the profile memory's wrapper only: ``sram_2p_512x32`` takes the
+partition's synchronized reset for its same-word assertion, in its SG13G2 and sky130 versions alike, and
+``fld_bank`` connects it. ``make reference`` and ``make reference-sim`` (``REFERENCE_THREADS=3``) ran again from a
+clean checkout of commit 2974593. Flat synthesis mapped the design differently from before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - commit 216dc6b
+     - commit 2974593
+   * - cells after synthesis
+     - 53,373
+     - 53,111
+   * - cells after buffering
+     - 60,774
+     - 60,504 (7,344 repair buffers, 1,255 inverters, 11,718 flops, 97 clock gates, 20 macros)
+   * - area
+     - 6.30 mm²
+     - 6.30 mm²
+   * - setup WNS at tt / ss / ff (ns)
+     - +2.726 / -3.001 / +3.548
+     - +2.537 / -3.656 / +3.478
+   * - failing setup endpoints at ss
+     - 277
+     - 717 (TNS -577.79 ns)
+   * - hold WNS at tt / ss / ff (ns)
+     - -0.328 / -0.639 / -0.222
+     - -0.328 / -0.639 / -0.222
+   * - SRAM read to capture flop at ss (ns, estimate)
+     - +3.318
+     - +3.318
+   * - total power at tt / ss / ff (mW, estimate)
+     - 139.14 / 131.69 / 145.39
+     - 139.11 / 131.66 / 145.36
+
+The failing endpoints at ss of this build were not sorted by unit again. All twelve testbench runs passed on the
+new netlist, with the same core cycle counts as in the table above except the average run, which now runs the
+collision tests too (``test=average`` with ``+collide``, 83,161 cycles).
+
 Buffering before timing
 -----------------------
 
