@@ -138,9 +138,10 @@ the same time.
 the merger and framer when idle, and the register file are gated.
 
 ``rst_n`` resets the core domain and ``apb_rst_n`` the APB domain, both active low. ``rst_n`` reaches every partition
-raw, and each partition has its own ``rst_sync`` with the ``scan_mode`` bypass at its output. The boundary does not
-register ``clk``, ``rst_n``, ``scan_en`` or ``scan_mode``, because a registered scan enable would itself be a scan
-flop and would end shift after one cycle.
+raw, and each partition has its own ``rst_sync`` with the ``scan_mode`` bypass at its output. With ``scan_mode`` low a
+partition leaves reset at the second rising edge of ``clk`` after ``rst_n`` rises, and its ``smp_ready`` rises 514
+edges later, when its clear has ended. The boundary does not register ``clk``, ``rst_n``, ``scan_en`` or
+``scan_mode``, because a registered scan enable would itself be a scan flop and would end shift after one cycle.
 
 Every flop is a scan flop. Chains stay inside one clock domain and never end on a synchronizer's first stage. Each
 partition has four chains, and the top adds four core chains and one APB chain. With ``scan_mode`` high the reset
