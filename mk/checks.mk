@@ -2,6 +2,7 @@
 ## check-x                    four-state run of the RTL with no unknown output after reset
 ## check-collision            loop case on a copy without the read suppression: the same-word assertion must fire
 ## check-mutant-proofs        equivalence proofs of the mutants that the bench cannot catch
+## check-counter-full         drop counters preloaded near full must hold 0xFFFF_FFFF (COUNTER_MUTANT=1: must fail)
 
 CHECKS := build/checks
 SCAN_STAGE ?= 3_place
@@ -34,3 +35,10 @@ check-collision:
 .PHONY: check-mutant-proofs
 check-mutant-proofs:
 	python3 scripts/mutant_proofs/prove.py --out $(CHECKS)/mutant_proofs
+
+# FULL COUNTERS
+COUNTER_MUTANT ?=
+.PHONY: check-counter-full
+check-counter-full:
+	python3 scripts/counter_full/counter_full.py --out $(CHECKS)/counter_full$(if $(COUNTER_MUTANT),_mutant) \
+	  $(if $(COUNTER_MUTANT),--mutant)
