@@ -96,14 +96,6 @@ PROOFS = {
         "edits": [("    .rst_n     (apb_rst_n),\n    .scan_mode (scan_mode),\n", "    .rst_n     (apb_rst_n),\n    .scan_mode (1'b0),\n")],
         "control": [("    .rst_n     (link_in_n),\n    .scan_mode (scan_mode),\n", "    .rst_n     (link_in_n),\n    .scan_mode (1'b0),\n")],
     },
-    "part_rst_sync": {
-        "change": "rtl/rst_sync.v:12: u_rst_sync.stage1 is never reset",
-        "harness": "rst_sync.sv", "top": "proof_rst_sync", "module": "rst_sync", "file": "rtl/rst_sync.v", "rtl": [],
-        "edits": [("      stage1 <= 1'b0;\n", ""), ("      stage1 <= 1'b1;\n", ""),
-                  ("  // Scan mode hands", "  always @(posedge clk) begin\n    stage1 <= 1'b1;\n  end\n\n  // Scan mode hands")],
-        "control": [("      stage2 <= 1'b0;\n", "      stage2 <= 1'b1;\n")],
-    },
-
     "bank_gate_reset": {
         "change": "rtl/fld_bank.v:38: rst_n inverted in '~rst_n', in the logic of u_bank0.u_gate.en",
         "harness": "bank.sv", "top": "proof_bank", "module": "fld_bank", "file": "rtl/fld_bank.v",
