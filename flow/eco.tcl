@@ -132,7 +132,12 @@ if {!$mend_only} {
   split_clock_fanout
 
   # REPAIR
-  # Slew and capacitance to limits with a margin, then setup, then hold.
+  # Slew and capacitance to limits with a margin, then setup, then hold. A
+  # level's wire limit serves the estimates before routing. On the routed top
+  # it buffered a scan input net across the die again and took setup from
+  # -0.067 to -0.187 ns, so the ECO repairs by the extracted slew and
+  # capacitance alone.
+  if {[info exists repair_margins]} { set repair_margins [dict remove $repair_margins -max_wire_length] }
   repair_design_all -slew_margin 15 -cap_margin 25
   # Setup is repaired by sizing and pin swaps first, which keep the routed nets.
   # Buffers placed on the placement estimate of their new nets took the top's
