@@ -62,6 +62,10 @@ set hold_at_endpoints 1                ;# delay cells at hold endpoints, global 
 # partition that margin put hold buffers on memory read data, whose pins
 # then went over their 64 fF limit (run 017), so it keeps 0.05 ns.
 set eco_hold_margin 0.1
+# Rerouting the nets of resized cells took back up to 0.14 ns of setup. From
+# one routed top the ECO ended at -0.018 ns with a 0.05 ns margin and at
+# +0.193 ns with 0.2 ns.
+set eco_setup_margin 0.2
 set macro_clock_advance 1.0            ;# ns at slow
 
 # SCAN
