@@ -225,18 +225,55 @@ with each corner in a session of its own. Cell area leaves out the macros and th
      - 0
      - 0 (router)
      - 475,409
+   * - 019
+     - quorn_fld
+     - global route with the wire limit and hold at the endpoints, on run 017's placement
+     - +0.014
+     - 0
+     - +0.267 / +0.068
+     - 0
+     - not run
+     - 525,908
+   * - 019
+     - fld_part
+     - make signoff from a clean checkout, SIGNOFF PASS
+     - +0.048
+     - 0
+     - +0.231 / +0.053
+     - 0
+     - 0 (sign-off)
+     - 344,948
+   * - 019
+     - quorn_fld
+     - make signoff from a clean checkout, SIGNOFF FAIL (slack)
+     - -0.267
+     - -0.58
+     - +0.238 / +0.092
+     - 0
+     - 0 (sign-off)
+     - 537,476
+   * - 019
+     - quorn_fld
+     - ECO of commit d969296 on the clean build's routed top, sign-off of that layout
+     - -0.041
+     - -0.04
+     - +0.235 / +0.094
+     - 0
+     - see record
+     - 536,070
 
 Records: ``001-first-synthesis.rst``, ``002-test-inputs-at-placement.rst``, ``003-top-port-buffers.rst``,
 ``004-placed-levels.rst``, ``008-outline-at-rtl-freeze.rst``, ``009-partition-congestion.rst``,
 ``010-partition-to-gds.rst``, ``011-partition-signoff.rst``, ``012-top-on-the-routed-partition.rst``,
 ``013-eco-stage-and-signoff-timing.rst``, ``014-clean-build-and-signoff.rst``,
 ``015-same-word-assertion-after-reset.rst``, ``016-sample-strip-early-memory-clocks-and-eco-mend.rst``,
-``017-make-signoff-from-a-clean-checkout.rst`` and ``018-signoff-of-the-mended-layouts.rst``. Records 005, 006 and
+``017-make-signoff-from-a-clean-checkout.rst``, ``018-signoff-of-the-mended-layouts.rst`` and
+``019-wire-limit-endpoint-hold-and-make-signoff.rst``. Records 005, 006 and
 007 cover the scan and unknown-output checks, the flat timing and TopMetal2 checks, and the channel-table size. The
 placed levels are in ``fld_part-place.png`` and ``quorn_fld-place.png``, with cells in blue, macros in grey, and the
 areas closed to cells (macros, partitions, halos and channels) hatched. The routed levels are ``fld_part-route.png``
 and ``quorn_fld-route.png``, with Metal2 in green, Metal3 in red, Metal5 in orange and TopMetal1 in purple. The
 congestion maps at global route (``fld_part-groute-congestion.png`` and ``quorn_fld-groute-congestion.png``) run
 from white through yellow to red, with overflow in black. The macros and partitions read as full there, because
-their lower layers are blocked. The top's pictures of the routed layout and its congestion map, and
-``quorn_fld-route-small.png``, are of run 016, and the others of run 014.
+their lower layers are blocked. The pictures of the routed levels, the top's congestion map and
+``quorn_fld-route-small.png`` are of run 019, and the others of run 014.
