@@ -180,14 +180,32 @@ partition of this run). They ended at -0.041 ns in the flow's own report (``scan
 
 ::
 
-   PASS  electrical   19 of 19 items passed, 65 s
-   PASS  slack        42 of 42 items passed, 65 s
-   figures: period_ns=8.695 setup_slack_ns=0.018465 hold_slack_ns=0.020188
+   PASS  electrical   19 of 19 items passed, 76 s
+   PASS  slack        42 of 42 items passed, 77 s
+   PASS  lvs          11 of 11 items passed, 1152 s
+   PASS  gatesim      24 of 24 items passed, 1232 s
+   PASS  drc          3 of 3 items passed, 1852 s
+   FAIL  record       15 of 18 items passed, 0 s
+           fail cell_area_um2: 5.3607e+05, recorded as 4.7201e+05 (within 9.44e+03)
+   figures: ... power_mw=151.85 period_ns=8.695 setup_slack_ns=0.018465 hold_slack_ns=0.020188 ...
+
+That run, ``signoff run signoff/quorn_fld.toml -j 6`` in a checkout of commit d969296 without ``--record`` and
+without the lock, passed the other 29 checks, the bench with the new release-edge step among them. The record check
+compared its figures with the rows of run 014 that runs/signoff.csv held in that checkout, and only a run with
+``--record`` writes new ones.
+
+Flat timing (``make check-flat-sta`` with that sign-off run's netlist and parasitics and this run's partition)
+passed both modes at fast and shift mode at slow, and failed function mode at slow by 0.023 ns at one endpoint:
+
+::
+
+   worst setup -0.023 ns, scan_in[13] to u_part3/u_seed_queue.pin_entry[15]$_DFF_P_/SCD
+   rst_n setup 0.226 ns, rst_n to u_part3/u_rst_sync.stage1$_DFF_PN0_/RESET_B
 
 The scan inputs of the two southern partitions enter at the north edge and cross the die, so their setup in
-function mode has no structural margin: +0.018 ns at sign-off, and flat timing reads the path worse than the
-block's views do. Moving those chains' ports to the south edge was tried from this run's floorplan; global route
+function mode has no structural margin: +0.018 ns at sign-off, and flat timing reads the path 0.04 to 0.12 ns worse
+than the partition's views do. Repair can only size the buffers of that wire. Moving those chains' ports to the south edge was tried from this run's floorplan; global route
 then ended at -0.534 ns on ``prof_ready`` into the framer, since the placement moved, and that variant was not
 taken.
 
-What did not run: ``make signoff`` with commits 1519a06 and d969296; flat timing on the layout of their ECO.
+What did not run: ``make signoff`` with commits 1519a06 and d969296.
