@@ -19,8 +19,9 @@ frozen at commit 216dc6b, apart from the memory wrapper's simulation-only reset 
 - **Partition (`fld_part`).** SIGNOFF PASS in run 019, all 28 checks: setup +0.048 ns, hold +0.076 ns, 26.5 mW.
 - **Top (`quorn_fld`).** SIGNOFF FAIL in run 019 on slack alone: −0.115 ns at slow in function mode from
   `scan_in[13]` into `u_part3` (two endpoints). The other 29 checks pass, DRC, LVS, electrical, clocks, IR drop,
-  gate-level runs and levels among them. The ECO of commit d969296, run on the same routed top, gave slack and
-  electrical PASS at sign-off (setup +0.018 ns, hold +0.020 ns), a layout that is not from a clean build.
+  gate-level runs and levels among them. The ECO of commit d969296, run on the same routed top, gave a layout
+  that passes every design check of its sign-off (setup +0.018 ns, hold +0.020 ns), and flat timing misses on it by
+  0.023 ns on the same path. That layout is not from a clean build.
 - **Own checks in run 019.** Scan shift, four-state run, same-word check, clock levels, TopMetal2 spacing and both
   floorplan checks pass. Flat timing fails in function mode at slow (−0.236 ns) on the same scan input path.
 
