@@ -55,8 +55,8 @@ Closed in run 019 and the work before it:
 - The partition's memory outputs are measured in the ECO's mend and buffered above 97% of their limit, since the
   flow's own check passes a pin that is less than 1 fF over. The partition signs off.
 - The top buffers nets longer than 500 um before routing, and at global route it puts hold delay cells in front of
-  the hold endpoints alone. Setup at global route went from −0.305 to −0.037 ns, and the output queue's paths no
-  longer lead.
+  the hold endpoints alone. Setup at global route was −0.037 ns in run 019 against −0.305 ns in run 017, and the
+  output queue's paths no longer lead there.
 - The top's sign-off, DRC and LVS included, passes every check but slack, and takes under half an hour.
 - Bench tests catch the partition reset synchronizer's mutant (the `reset_core` run checks the clk edge at which a
   partition leaves reset) and the full drop counter's mutant (`make check-counter-full`, a bench of its own).
