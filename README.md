@@ -67,7 +67,8 @@ Open items:
 - One `make signoff` from a clean checkout of the current commit. The scan inputs of the two southern partitions
   enter at the north edge and cross the die, so their setup in function mode has no structural margin: +0.018 ns
   at sign-off after the current ECO, and flat timing reads that path worse than the block's views. Moving those
-  ports to the south edge moved the placement, and global route then missed by 0.534 ns on `prof_ready` (run 019).
+  ports to the south edge moved the placement, and that trial missed by 0.534 ns at global route and by 1.327 ns
+  after detailed routing (run 019).
 - Mutants: the top's survivors are answered by proofs (scripts/mutant_proofs, `make check-mutant-proofs`) or by
   tests, but the full-counter test is not part of the sign-off bench, so the sign-off's mutant check still counts
   it. In the partition the bank clock-gate enable proof does not close; the mutant is taken as equivalent on a
