@@ -207,6 +207,7 @@ function mode has no structural margin: +0.018 ns at sign-off, and flat timing r
 than the partition's views do. Repair can only size the buffers of that wire. Moving those chains' ports to the south edge was tried from this run's floorplan (the ports
 of chains 8 to 15 between the corridor and the core's east edge). The placement moved: global route ended at
 -0.534 ns on ``prof_ready`` into the framer, and detailed routing took 80 minutes and ended at -1.327 ns on
-``thru_out[166]``, with 30,145 cells and one antenna violation left. That variant was not taken.
+``thru_out[166]``, with 30,145 cells and one antenna violation left. Its ECO, with commits 1519a06 and d969296,
+ended at -0.588 ns on the same output. That variant was not taken.
 
 What did not run: ``make signoff`` with commits 1519a06 and d969296.
