@@ -35,7 +35,8 @@ proc read_lefs {} {
 # reads as zero.
 
 proc read_libs {corners} {
-  global pdk platform macro_names corner_names block_views
+  global pdk platform macro_names corner_names block_views loaded_corners
+  set loaded_corners $corners
   if {[llength $corners] > 1} { define_corners {*}$corners }
   foreach corner $corners {
     lassign [dict get $corner_names $corner] cell_corner macro_corner
@@ -65,9 +66,37 @@ proc write_stage {name} {
 }
 
 # Parasitics and layers
+# The platform's wire and layer values are nominal, while extraction gives
+# each corner the capacitance that sign-off gives it (rc_scale, below). The
+# estimates before routing take the same scale, so that repair at placement
+# and global route sees the capacitance that the routed design will have. With
+# the nominal values, run 019's path from g_port[2].u_port.rvalid into the
+# output queue's clock gates read +0.08 ns at global route and -0.74 ns once
+# routed and extracted, each of its wire-loaded stages about 10% slower.
 proc set_layers {} {
-  global platform top_routing_layer
-  source $platform/setRC.tcl
+  global platform top_routing_layer rc_scale loaded_corners
+  set file [open $platform/setRC.tcl]
+  set text [read $file]
+  close $file
+  foreach corner $loaded_corners {
+    set scale [dict get $rc_scale $corner]
+    set where [expr {[llength $loaded_corners] > 1 ? [list -corner $corner] : {}}]
+    set scaled 0
+    foreach line [split $text \n] {
+      set line [string trim $line]
+      if {$line eq "" || [string index $line 0] eq "#"} continue
+      if {![regexp {^set_(layer|wire)_rc\s} $line]} { utl::error FLW 3 "setRC.tcl: unread line: $line" }
+      set words $line
+      set at [lsearch -exact $words -capacitance]
+      if {$at >= 0} {
+        lset words [expr {$at + 1}] [expr {[lindex $words [expr {$at + 1}]] * $scale}]
+        incr scaled
+      }
+      {*}$words {*}$where
+    }
+    if {!$scaled} { utl::error FLW 4 "setRC.tcl sets no capacitance" }
+    puts "wire and layer capacitance at $corner: $scale x nominal, $scaled values"
+  }
   set_routing_layers -signal Metal2-$top_routing_layer -clock Metal2-$top_routing_layer
 }
 
