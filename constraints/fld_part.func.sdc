@@ -52,8 +52,15 @@ set_output_delay {*}$core -max 4.35 $spine_out
 set_output_delay {*}$core -min 0.0 $spine_out
 
 # Reset and test, east
+# The top brings rst_n and the scan inputs from its north edge, and the
+# earliest of them reaches a partition pin about 0.35 ns after the partition's
+# mean clock arrival at fast, so the partition counts on 0.5 ns and the top
+# holds each instance's pins to it in its own hold repair. With 0.0 the
+# partition put two delay cells behind these pins (1.3 ns at slow), which the
+# far instance's setup from the north edge could not afford.
 set test_in [get_ports {rst_n scan_en scan_mode scan_in[*]}]
 set_input_delay {*}$core -max 6.5 $test_in
-set_input_delay {*}$core -min 0.0 $test_in
+set_input_delay {*}$core -min 0.0 [get_ports {scan_en scan_mode}]
+set_input_delay {*}$core -min 0.5 [get_ports {rst_n scan_in[*]}]
 set_output_delay {*}$core -max 6.5 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]

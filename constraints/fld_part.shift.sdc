@@ -30,10 +30,13 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 
 # Samples, reset and test
+# rst_n and the scan inputs count on 0.5 ns from the top, as in the
+# functional mode.
 set direct_in [get_ports {smp_valid smp_data[*] smp_chan[*] smp_last rst_n scan_en scan_mode scan_in[*]}]
 set direct_out [get_ports {smp_ready scan_out[*]}]
 set_input_delay {*}$core -max 12.5 $direct_in
-set_input_delay {*}$core -min 0.0 $direct_in
+set_input_delay {*}$core -min 0.0 [get_ports {smp_valid smp_data[*] smp_chan[*] smp_last scan_en scan_mode}]
+set_input_delay {*}$core -min 0.5 [get_ports {rst_n scan_in[*]}]
 set_output_delay {*}$core -max 12.5 $direct_out
 set_output_delay {*}$core -min 0.0 $direct_out
 

@@ -283,6 +283,13 @@ At the fast corner the top clocks the partition about 0.4 ns after its own regis
 minimum input delay of −0.5 ns and the partition takes that hold margin. The spine ports (seed, configuration, drain
 and status) get 4.35 ns, half the core period, and the reset and test ports 6.5 ns. In scan shift the spine ports
 get 20 ns and the others 12.5 ns.
+The top brings ``rst_n`` and the scan inputs from its north edge through its own buffers, so they reach the
+partition pins well after the partition's mean clock arrival. Their minimum input delay is 0.5 ns in both modes,
+and the top holds each instance's pins to it in its own hold repair, where the wire from the edge is short. With a
+minimum of 0.0 the partition put two delay cells behind these pins (about 1.3 ns at slow, 0.5 ns at fast), which
+the far instance's functional setup from the north edge could not afford: in run 019 the top missed setup by
+0.115 ns from ``scan_in[13]`` into ``u_part3``, while at fast every path from these ports into a partition had at
+least 0.5 ns of hold slack.
 
 Size
 ----

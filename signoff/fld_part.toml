@@ -44,6 +44,14 @@ driver = "sg13g2_buf_4"
 load_ff = 10.0
 
 [[timing.port]]
+name = ["rst_n", "scan_in*"]       # the top holds these pins to 0.5 ns
+modes = ["func"]
+input_ns = [0.5, 6.5]
+output_ns = [0.0, 6.5]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[timing.port]]
 name = ["*"]
 modes = ["func"]
 input_ns = [0.0, 6.5]
@@ -56,6 +64,14 @@ name = ["seed_*", "cfg_*", "drn_*", "sts_*"]
 modes = ["shift"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["rst_n", "scan_in*"]
+modes = ["shift"]
+input_ns = [0.5, 12.5]
+output_ns = [0.0, 12.5]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
 
