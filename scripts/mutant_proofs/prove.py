@@ -168,9 +168,11 @@ def run_proof(name, proof, edits, folder, depth, timeout, control=False):
     names = sorted(set(re.findall(r"\\([A-Za-z_][\w\[\]]*\.\S+) ", harness)))
     script += [f"hierarchy -top {proof['top']}", "proc"] + proof.get("before_flatten", [])
     script += ["flatten", f"cd {proof['top']}"]
-    # FRESH is driven by the harness into the macro stubs, every other name is read from the design.
-    script += [f"connect -set \\{name}_1 \\{name}" if name.endswith(".FRESH") else f"connect -set \\{name} \\{name}_1"
-               for name in names]
+    # FRESH is driven by the harness into the macro stubs, every other name is read from the design. The joined
+    # wires have no driver of their own, and -nounset must stay: without it connect also cuts the alias that proc
+    # made from a condition such as if (\\mutant.write), and that condition becomes a free input.
+    script += [f"connect -nounset -set \\{name}_1 \\{name}" if name.endswith(".FRESH")
+               else f"connect -nounset -set \\{name} \\{name}_1" for name in names]
     script += ["cd ..", f"prep -top {proof['top']}"]
     config = "\n".join(["[options]", f"mode {mode}", f"depth {depth}", "multiclock on", "",
                         "[engines]", "smtbmc yices", "", "[script]"] + script + [""])
@@ -190,7 +192,7 @@ def run_proof(name, proof, edits, folder, depth, timeout, control=False):
     verdict = status.read_text().split()[0] if status.exists() else "ERROR"
     if output == "TIMEOUT":
         verdict = "TIMEOUT"
-    elif re.search(r"Wire [^\s.]+\.\\[^\n]* is used but has no driver", output):
+    elif re.search(r"Wire \S+ is used but has no driver", output):
         verdict = "UNDRIVEN"
     return verdict, time.time() - started
 
