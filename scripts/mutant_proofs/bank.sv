@@ -36,6 +36,15 @@ module proof_bank (
 
   always @* if (swap) assume (idle_clean[0]);
 
+  // No swap comes in the two cycles after a drain request, in which the drain unit reads the bin and writes zero
+  // to it. The merger requests a rotation's bins only after the swap that idled the bank, and the next swap
+  // waits four cycles after the request of bin 511 for the clean bank.
+  reg [1:0] requested;
+
+  always @(posedge clk) requested <= {requested[0], drn_valid};
+
+  always @* if (swap) assume (requested == 2'b00);
+
   // accumulate loop, shared
   wire        flush [2];
   wire [1:0]  read;
