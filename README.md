@@ -86,13 +86,13 @@ Open items:
 
 The project needs the machine's EDA tools as installed: `signoff` (the project's sign-off command; only its
 `SIGNOFF PASS` counts as signed off), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog,
-KLayout, Python 3 with NumPy, and the IHP SG13G2 and sky130 PDKs under `$PDK_ROOT`.
+KLayout, SymbiYosys with Yices (the mutant proofs), Python 3 with NumPy, and the IHP SG13G2 and sky130 PDKs under `$PDK_ROOT`.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the CI checks: lock, model, cases, bench, coverage and mutants per level, partition flow, early sign-off |
+| `bash .ci/run` | the CI checks: lock, model, cases, bench, coverage and mutants per level, mutant proofs, partition flow, early sign-off |
 | `make cases`, `make model-test` | regenerate tests/cases from the reference model, and its self-check |
 | `make part-place`, `make top-place` | each level's flow through global placement |
 | `make part-gds`, `make top-gds` | each level through clock tree, routing, ECO, the ECO's mend round, fill and GDS |
