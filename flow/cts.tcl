@@ -21,7 +21,11 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
 set_propagated_clock [all_clocks]
 split_clock_fanout
 estimate_parasitics -placement
-repair_clock_nets
+
+# ROOT WIRE
+# A level may leave the wire from its clock port to the tree as the tree
+# builder balanced it (clock_root_repair 0).
+if {![info exists clock_root_repair] || $clock_root_repair} { repair_clock_nets }
 
 # EARLY MEMORY CLOCKS
 # The tree builder balanced the average memories against the partitions'

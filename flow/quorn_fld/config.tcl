@@ -54,6 +54,13 @@ set repair_margins {-cap_margin 20 -max_wire_length 500}
 # registers that write them, they need no hold cells, and their read paths
 # gain the same time.
 set cts_hold_repair 0                  ;# hold is repaired at global route
+# With the scaled estimate the wire from clk to the tree's root, about
+# 1,400 um, came over repair_clock_nets' limit (1,388 um against 1,471 um at
+# nominal), and it put one buffer 67 um from the port. The 1,400 um after it
+# then fed the root and the balance chain that the tree builder had timed on
+# the unbuffered wire. The root buffer's delay read 1.36 ns at global route
+# (0.34 ns in run 019), and hold repair added 2,815 delay cells (1,227).
+set clock_root_repair 0
 set hold_at_endpoints 1                ;# delay cells at hold endpoints, global route
 
 # ECO
