@@ -17,6 +17,86 @@ if {$stage in {5_2_route 6_final}} {
   estimate_parasitics -placement
 }
 
+# MODEL
 # The model would count a source latency into every arc.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${design}_$corner -cell_name $design $build/${design}_$corner.lib
+set model $build/${design}_$corner.model.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $model
+
+# DERATES OF THE CHECK ARCS
+# write_timing_model times the block with the SDC's derates set aside. The
+# chip's cell derate still reaches the model's clock-to-output arcs, which are
+# cell delays there, but never its setup and hold arcs. Each input's setup
+# and hold margin is measured here as the model measures it, from the port to
+# every register of one clock launched by that clock, with the derates and
+# without, and the difference is added to the model's check values.
+proc check_margins {clock} {
+  set clock_pin [get_name [lindex [get_property [get_clocks $clock] sources] 0]]
+  set margins {}
+  foreach port [all_inputs -no_clocks] {
+    set name [get_name $port]
+    foreach side {max min} {
+      set ends [find_timing_paths -from $port -to [get_clocks $clock] -path_delay $side \
+        -group_path_count 100000 -endpoint_path_count 8]
+      foreach end $ends {
+        # A port can keep the SDC's delay against another clock, so only
+        # paths launched by this clock count. The launch clock is the tag's
+        # fourth word.
+        set start [[$end path] start_path]
+        if {[lindex [$start tag] 3] ne $clock} continue
+        set rf [expr {[$start edge] eq "^" ? "rise" : "fall"}]
+        set edge [expr {[[$end target_clk_edge] transition] eq "^" ? "rising" : "falling"}]
+        set data [sta::time_sta_ui [$end data_arrival_time]]
+        set latency [sta::time_sta_ui [$end target_clk_delay]]
+        set check [sta::time_sta_ui [$end margin]]
+        if {$side eq "max"} {
+          set key [list $name $clock_pin setup_$edge $rf]
+          set margin [expr {$data - $latency + $check}]
+        } else {
+          set key [list $name $clock_pin hold_$edge $rf]
+          set margin [expr {$latency - $data + $check}]
+        }
+        if {![dict exists $margins $key] || $margin > [dict get $margins $key]} { dict set margins $key $margin }
+      }
+    }
+  }
+  return $margins
+}
+
+# Every input is launched at zero by each clock in turn. The SDC's delays
+# carry a reference pin, and only the one against the same clock can be
+# replaced, so a port takes the others' zero delays as additions.
+proc launch_inputs {clock} {
+  foreach port [all_inputs -no_clocks] {
+    if {[catch {set_input_delay 0 -clock $clock $port} message]} {
+      if {![string match "*already has an input delay with a reference pin*" $message]} { error $message }
+      set_input_delay 0 -clock $clock -add_delay $port
+    }
+  }
+}
+
+set clocks [lmap clock [all_clocks] { get_name $clock }]
+set derated {}
+foreach clock $clocks {
+  launch_inputs $clock
+  set derated [dict merge $derated [check_margins $clock]]
+}
+unset_timing_derate
+set plain {}
+foreach clock $clocks {
+  launch_inputs $clock
+  set plain [dict merge $plain [check_margins $clock]]
+}
+
+set derates $build/${design}_$corner.derates.tsv
+set stream [open $derates w]
+puts $stream "pin\trelated_pin\ttiming_type\ttransition\tplain_ns\tderated_ns"
+dict for {key margin} $plain {
+  if {![dict exists $derated $key]} { utl::error FLW 5 "[join $key] is timed without derates only" }
+  puts $stream "[join $key \t]\t[format %.5f $margin]\t[format %.5f [dict get $derated $key]]"
+}
+close $stream
+if {[dict size $derated] != [dict size $plain]} { utl::error FLW 6 "some checks are timed with derates only" }
+puts "$design $corner: [dict size $plain] check arcs measured with and without derates"
+
+puts [exec python3 $flow/derate_checks.py --liberty $model --derates $derates --out $build/${design}_$corner.lib]

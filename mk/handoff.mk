@@ -2,6 +2,7 @@
 ##                            builds nothing, and fails on a missing view or one not from the signed-off database
 ## check-handoff-timing       the hand-off's Liberty models against the routed levels, port group by port group
 ## handoff-clock-latency      each level's clock insertion delay per corner, on its routed database
+## check-view-derates         the Liberty derate step on a written model, and on broken copies that it must refuse
 ## check-port-table           the sky130 reference's memory and clock-gate wrappers against the final netlists
 
 HANDOFF := build/handoff
@@ -21,8 +22,9 @@ handoff:
 # clock-to-output delay and the input setup and hold requirement, all from
 # the clock port's edge. The bound is the 50 ps hold uncertainty of both SDCs,
 # the smallest margin that chip-level timing adds to the model's figures.
-# HANDOFF_OCV=0 times both sessions without OCV derates, which shows how much
-# of a difference is the derate that the model does not carry.
+# HANDOFF_OCV=0 times both sessions without OCV derates. The models' setup
+# and hold values carry the derates, so that run wants a hand-off made from
+# the models as written before (LEVEL_CORNER.model.lib in the flow folder).
 HANDOFF_OCV ?= 1
 HANDOFF_TIMING ?= build/handoff_timing
 HANDOFF_BOUND := 0.050
@@ -50,6 +52,37 @@ check-handoff-timing:
 	done
 	python3 scripts/handoff/compare_timing.py --dir $(HANDOFF_TIMING) --bound $(HANDOFF_BOUND) \
 	  --levels $(PART) $(TOP) --corners $(HANDOFF_CORNERS)
+
+# VIEW DERATES
+# flow/timing_view.tcl moves each setup and hold value of the written model by
+# the derate that it measured. The step runs here on the partition's model as
+# written, which it must pass, and on copies broken one way each, which it must
+# refuse: a check type it does not know, a check table with axes, a condition
+# on a check, a group it does not know, a missing measurement, and a margin
+# that the measurement does not reproduce.
+VIEW_DERATES := build/view_derates
+VIEW_DERATE_SOURCE ?= $(FLOW)/$(PART)/$(PART)_slow
+
+.PHONY: check-view-derates
+check-view-derates:
+	@mkdir -p $(VIEW_DERATES)
+	@model=$(VIEW_DERATE_SOURCE).model.lib; derates=$(VIEW_DERATE_SOURCE).derates.tsv; \
+	python3 flow/derate_checks.py --liberty $$model --derates $$derates --out $(VIEW_DERATES)/good.lib || exit 1; \
+	sed '0,/timing_type : setup_rising;/s//timing_type : recovery_rising;/' $$model > $(VIEW_DERATES)/type.lib; \
+	sed '0,/rise_constraint(scalar) {/s//rise_constraint(template_1) {/' $$model > $(VIEW_DERATES)/table.lib; \
+	sed '0,/timing_type : hold_rising;/s//timing_type : hold_rising;\n        when : "scan_mode";/' $$model > $(VIEW_DERATES)/when.lib; \
+	sed '0,/      timing() {/s//      internal_power() {\n      }\n      timing() {/' $$model > $(VIEW_DERATES)/group.lib; \
+	sed '2d' $$derates > $(VIEW_DERATES)/missing.tsv; \
+	awk -F'\t' 'BEGIN { OFS = "\t" } NR == 2 { $$5 = sprintf("%.5f", $$5 + 0.01) } { print }' $$derates > $(VIEW_DERATES)/margin.tsv; \
+	out=$(VIEW_DERATES); \
+	for broken in $$out/type.lib:$$derates $$out/table.lib:$$derates $$out/when.lib:$$derates $$out/group.lib:$$derates \
+	    $$model:$$out/missing.tsv $$model:$$out/margin.tsv; do \
+	  liberty=$${broken%%:*}; table=$${broken#*:}; \
+	  if python3 flow/derate_checks.py --liberty $$liberty --derates $$table --out $(VIEW_DERATES)/broken.lib; then \
+	    echo "FAIL $$broken: accepted"; exit 1; \
+	  fi; \
+	done; \
+	echo "derate step passes the written model and refuses 6 broken copies"
 
 # CLOCK LATENCY
 # Each level's insertion delay at each clock port and corner, on its routed

@@ -35,9 +35,11 @@ puts "$design: [llength $netlist_pins] pins agree in LEF, Liberty and netlist"
 create_port_clocks
 set_propagated_clock [all_clocks]
 
-# The model's arcs are written without the sign-off derates, and the chip
-# applies its own to every cell, the block's model among them. OCV=0 leaves
-# them out of both sessions.
+# The model's setup and hold values carry the sign-off derates, and its
+# clock-to-output arcs take the chip's cell derate here, as at the chip.
+# OCV=0 leaves the derates out of both sessions, which compares like with
+# like only on the models as written before their checks were derated
+# (LEVEL_CORNER.model.lib in the flow folder).
 if {$::env(OCV)} {
   set_timing_derate -early 0.95 -cell_delay
   set_timing_derate -late 1.05 -cell_delay
