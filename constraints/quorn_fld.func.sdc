@@ -38,8 +38,12 @@ set_max_delay [expr {2 * 8.695}] -ignore_clock_latency -from [get_ports rst_n] -
 set_max_delay [expr {2 * 8.695}] -ignore_clock_latency -from [get_ports apb_rst_n] -to [get_clocks clk_core]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk apb_clk}]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+# The timing view is written without drivers, because the timing model would
+# count the driving cell into every arc and the chip applies its own.
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk apb_clk}]
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+}
 set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports {prof_valid prof_data[*] prof_first prof_last}]
 
