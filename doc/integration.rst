@@ -207,63 +207,97 @@ uncertainty, and a zero port delay against the port's clock at its pin, so every
 or a setup or hold requirement at the port. Only paths within the port's clock count. The bound is 50 ps, the hold
 uncertainty of both SDCs and the smallest margin that the chip's timing adds to the model.
 
-The check fails on run 014. Clock-to-output delays agree within 54 ps, but the models are optimistic at the inputs:
+Each model is written by OpenSTA's ``write_timing_model``, which sets the SDC's derates aside while it times the
+block. At the chip the cell derate still reaches the model's clock-to-output arcs, because they are cell delays of
+the block's instance, and it scales the clock tree, registers and wires inside them by the 5% that sign-off applies.
+It never reaches the setup and hold arcs, which are timing checks. The session that writes the view therefore
+measures every input's setup and hold margin against each clock as the model measures it, from the port to the worst
+register (data delay less clock latency plus the register's check), once with the SDC's derates and once without.
+flow/derate_checks.py adds the difference to each check value of the written model and leaves the clock-to-output
+arcs as they are, since a derate in them would be counted twice at the chip. The step stops when its margin without
+derates differs from the model's own by more than 1 ps, when a check has no measurement or a measurement no check,
+and on a Liberty group, check attribute or table that it does not know. On run 019 every margin agreed with the
+model's within 0.01 ps, which is the rounding of the written values. The model as written is kept beside the view as
+LEVEL_CORNER.model.lib, and the measured margins as LEVEL_CORNER.derates.tsv.
 
-.. list-table:: Largest difference, model less routed (ns), run 014
+``make check-view-derates`` runs the step on the partition's slow model and on six copies broken one way each (an
+unknown check type, a check table with axes, a condition on a check, an unknown group, a missing measurement and a
+margin 10 ps off), and fails if it accepts one. With the step's tolerance widened to 1 ns the target failed on the
+copy with the wrong margin.
+
+The derates add 0.09 to 0.21 ns to the partition's check values at slow (0.04 to 0.09 ns at fast) and 0.02 to
+0.28 ns to the top's (0.01 to 0.12 ns at fast). The top's functional SDC also set its driving cells in the view
+session, unlike the partition's, so every clock arc of the top's model held a ``sg13g2_buf_8`` into the 0.22 pF net
+of ``clk``, which the chip drives again. Every ``clk`` figure of the model lay 0.131 ns late at slow (0.078 ns at
+typ, 0.047 ns at fast) and every ``apb_clk`` figure 0.021 ns, with the derates and without. The SDC now leaves the
+drivers out of the view session, as the partition's does.
+
+.. list-table:: Largest difference, model less routed (ns), run 019, before and after both changes
    :header-rows: 1
 
    * - level, figure
+     - slow, before
      - slow
      - typ
      - fast
-     - worst port
+     - worst port at slow
    * - partition, input setup
      - −0.203
-     - −0.135
-     - −0.095
-     - ``cfg_chan[4]``, ``seed_dphi[16]``
+     - −0.041
+     - −0.031
+     - −0.018
+     - ``seed_dphi[20]``
    * - partition, input hold
      - −0.217
-     - −0.126
-     - −0.081
-     - ``smp_data[7]``, ``seed_dphi[18]``
+     - −0.028
+     - +0.011
+     - +0.008
+     - ``cfg_data[11]``
    * - partition, clock to output
      - −0.054
+     - −0.054
      - −0.027
-     - −0.018
+     - −0.017
      - ``drn_rdata[35]``
    * - top, input setup
-     - −0.293
-     - −0.176
-     - −0.121
-     - ``prof_ready``
+     - −0.402
+     - −0.057
+     - −0.034
+     - −0.027
+     - ``scan_in[18]``
    * - top, input hold
-     - −0.311
-     - −0.184
-     - −0.119
-     - ``thru_in[172]``, ``thru_in[161]``
+     - −0.137
+     - −0.034
+     - +0.020
+     - +0.018
+     - ``thru_in[156]``
    * - top, clock to output
-     - +0.022
-     - +0.014
-     - +0.009
-     - ``apb_prdata[0]``, ``apb_prdata[13]``
+     - +0.132
+     - −0.050
+     - −0.013
+     - +0.011
+     - ``prof_data[4]``
 
-build/handoff_timing/summary.tsv lists every port group. The models carry no OCV derate, although the functional SDC
-read when they are written sets one, and the chip's derate on the model's cells does not reach its setup and hold
-arcs. With the derates left out of both sessions (``HANDOFF_OCV=0``) the partition agrees within 47 ps on outputs and
-26 ps on inputs, and the top within 22 ps on outputs. Top inputs still differ by up to 0.175 ns at slow
-(``thru_in[172]``, ``scan_in[11]``), the model giving the larger setup and the smaller hold requirement, as if its
-path from the port were about 0.2 ns longer. The port net of ``thru_in[172]`` carries 0.16 pF. The constraint arcs
-are scalar, because the models are written without drivers, but with the input drivers also left out of both sessions
-the two ports differ by up to 0.26 ns, so the drivers are not the cause. The cause is open.
+build/handoff_timing/summary.tsv lists every port group. Typ and fast pass. Three figures at slow still miss the
+bound: the partition's ``drn_rdata[35]`` clock to output by 3.9 ps, the top's ``prof_data[4]`` clock to output by
+0.2 ps and its ``scan_in[18]`` setup by 7 ps. Without the derates in either session, on the models as written,
+``drn_rdata[35]`` differs by −0.046 ns, so the derate adds 8 ps to a difference that is there without it. The top's
+two were not timed without derates after the change to its SDC. The model's arcs are written with an ideal edge at
+each port, since its check values are scalar and its clock arcs are indexed by output load only, while both sessions
+drive the ports with the SDC's cells. At the routed top at slow, the ``sg13g2_buf_8`` on ``clk`` takes 0.094 ns into
+the port net and leaves a 0.169 ns edge, which makes the first clock buffer 0.072 ns slower than under an ideal edge
+(clock path of ``thru_out[34]``). In the model session the same driver takes 0.131 ns into the pin's lumped 0.22 pF,
+so the model's ``clk`` figures are about 0.035 ns early there. ``scan_in[18]`` was not traced.
 
 The check also stops on a view that it cannot read. A copy of the hand-off with the partition's slow Liberty cut
 short ended the model session with ``[ERROR STA-0164] ... line 729, syntax error`` and the check with
-``FAIL fld_part slow: no build/tmp/handoff_timing_bad/fld_part_slow.model.tsv``. With the derates out of both
-sessions the partition passes the bound at every corner, so the bound can be met.
+``FAIL fld_part slow: no build/tmp/handoff_timing_bad/fld_part_slow.model.tsv``. ``HANDOFF_OCV=0`` leaves the
+derates out of both sessions and must then be run on a hand-off made from the models as written
+(LEVEL_CORNER.model.lib), because the views' check values carry the derates.
 
-Until the models carry the derates, the chip should add 0.32 ns to every input setup and hold requirement of the top
-at slow (0.19 ns at typ, 0.13 ns at fast), or time the block from its netlist and SPEF.
+Until the remaining figures are inside the bound, the chip should keep 60 ps in hand at slow on the top's input
+setup requirements and clock-to-output delays, and the top on the partition's clock-to-output delays, or time the
+block from its netlist and SPEF.
 
 Ports and layers
 ----------------

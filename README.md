@@ -74,10 +74,12 @@ Open items:
   it. In the partition the bank clock-gate enable proof does not close; the mutant is taken as equivalent on a
   written argument and bench evidence only, so `make check-mutant-proofs` fails. This is listed here rather than
   in signoff/pending, which holds only items of the sign-off command.
-- The hand-off's Liberty models are written without OCV derates, and their input setup and hold requirements lie
-  up to 0.31 ns (top) and 0.22 ns (partition) below the routed levels' at slow, against a 50 ps bound
-  (`make check-handoff-timing` fails; integration notes, section Port budgets). The hand-off views are still those of
-  run 014.
+- The Liberty models now carry the OCV derates in their setup and hold values, and the top's are written without
+  its SDC's drivers. On run 019, `make check-handoff-timing` still fails on three figures at slow: the partition's
+  `drn_rdata[35]` clock to output (-0.054 ns), the top's `prof_data[4]` clock to output (-0.050 ns) and its
+  `scan_in[18]` setup (-0.057 ns), against a 50 ps bound (integration notes, section Timing models against the
+  routed levels). Typ and fast pass. Run 019's sign-off read the earlier partition views and top SDC, and `make handoff`
+  collects only the files that sign-off read, so the new views wait for the next sign-off run.
 - The flow's extraction is OpenROAD's with the kit's nominal rules, scaled as `signoff` scales it; no other
   extractor was compared. Scan shift is simulated without delays.
 - Release 1.0 waits for the closing `make signoff`.
