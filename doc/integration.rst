@@ -287,7 +287,10 @@ each port, since its check values are scalar and its clock arcs are indexed by o
 drive the ports with the SDC's cells. At the routed top at slow, the ``sg13g2_buf_8`` on ``clk`` takes 0.094 ns into
 the port net and leaves a 0.169 ns edge, which makes the first clock buffer 0.072 ns slower than under an ideal edge
 (clock path of ``thru_out[34]``). In the model session the same driver takes 0.131 ns into the pin's lumped 0.22 pF,
-so the model's ``clk`` figures are about 0.035 ns early there. ``scan_in[18]`` was not traced.
+so the model's ``clk`` figures are about 0.035 ns early there. At ``scan_in[18]`` the view's derated setup value
+(−1.876 ns at slow) lies within 2 ps of the routed top's requirement (−1.874 ns), and the model session's −1.931 ns
+differs from it by the two drivers' delays into the pins' lumped capacitances (0.06 pF on ``scan_in[18]``), which
+were not measured one by one.
 
 The check also stops on a view that it cannot read. A copy of the hand-off with the partition's slow Liberty cut
 short ended the model session with ``[ERROR STA-0164] ... line 729, syntax error`` and the check with
