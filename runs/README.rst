@@ -261,19 +261,46 @@ with each corner in a session of its own. Cell area leaves out the macros and th
      - 0
      - see record
      - 536,070
+   * - 020
+     - fld_part
+     - make signoff from a clean checkout, scaled estimates, SIGNOFF PASS
+     - +0.039
+     - 0
+     - +0.277 / +0.054
+     - 0
+     - 0 (sign-off)
+     - 346,901
+   * - 020
+     - quorn_fld
+     - make signoff from a clean checkout, clock root wire buffered, SIGNOFF FAIL (slack)
+     - -0.531
+     - -5.19
+     - +0.195 / +0.073
+     - 0
+     - 0 (sign-off)
+     - 579,309
+   * - 021
+     - quorn_fld
+     - trial on run 020's placement, clock root wire left alone, to the final database
+     - -0.244
+     - -0.74
+     - +0.227 / +0.041
+     - 0
+     - not run
+     - 535,348
 
 Records: ``001-first-synthesis.rst``, ``002-test-inputs-at-placement.rst``, ``003-top-port-buffers.rst``,
 ``004-placed-levels.rst``, ``008-outline-at-rtl-freeze.rst``, ``009-partition-congestion.rst``,
 ``010-partition-to-gds.rst``, ``011-partition-signoff.rst``, ``012-top-on-the-routed-partition.rst``,
 ``013-eco-stage-and-signoff-timing.rst``, ``014-clean-build-and-signoff.rst``,
 ``015-same-word-assertion-after-reset.rst``, ``016-sample-strip-early-memory-clocks-and-eco-mend.rst``,
-``017-make-signoff-from-a-clean-checkout.rst``, ``018-signoff-of-the-mended-layouts.rst`` and
-``019-wire-limit-endpoint-hold-and-make-signoff.rst``. Records 005, 006 and
+``017-make-signoff-from-a-clean-checkout.rst``, ``018-signoff-of-the-mended-layouts.rst``,
+``019-wire-limit-endpoint-hold-and-make-signoff.rst`` and ``020-scaled-estimates-pin-budget-and-clock-root.rst``. Records 005, 006 and
 007 cover the scan and unknown-output checks, the flat timing and TopMetal2 checks, and the channel-table size. The
 placed levels are in ``fld_part-place.png`` and ``quorn_fld-place.png``, with cells in blue, macros in grey, and the
 areas closed to cells (macros, partitions, halos and channels) hatched. The routed levels are ``fld_part-route.png``
 and ``quorn_fld-route.png``, with Metal2 in green, Metal3 in red, Metal5 in orange and TopMetal1 in purple. The
 congestion maps at global route (``fld_part-groute-congestion.png`` and ``quorn_fld-groute-congestion.png``) run
 from white through yellow to red, with overflow in black. The macros and partitions read as full there, because
-their lower layers are blocked. The pictures of the routed levels, the top's congestion map and
-``quorn_fld-route-small.png`` are of run 019, and the others of run 014.
+their lower layers are blocked. The pictures of the routed levels, both congestion maps and
+``quorn_fld-route-small.png`` are of run 020, and the others of run 014.

@@ -11,75 +11,77 @@ spectrometer's 288-bit bus through two register stages.
 
 ## Status
 
-The block is **not signed off**. The figures below come from run 019, one `make -j2 signoff` from a clean checkout
-of commit 2974593 (3 h 8 min), unless a row names another run. The ECO changes that followed it (commits 1519a06
-and d969296) have been tried on that run's routed top, but no `make signoff` has run with them yet. The RTL is
-frozen at commit 216dc6b, apart from the memory wrapper's simulation-only reset input of run 015.
+The block is **not signed off**. The figures below come from run 020, one `make -j2 signoff` from a clean checkout
+of commit 44055ee (3 h 2 min), unless a row names another run. Commits after it change the top's clock tree step
+(tried in run 021 on run 020's placement, not a clean build), the timing views (they now carry the SDC's OCV derates
+on their setup and hold values), the mutant proofs and CI; no `make signoff` has run with them. The RTL is frozen
+at commit 216dc6b, apart from the memory wrapper's simulation-only reset input of run 015.
 
-- **Partition (`fld_part`).** SIGNOFF PASS in run 019, all 28 checks: setup +0.048 ns, hold +0.076 ns, 26.5 mW.
-- **Top (`quorn_fld`).** SIGNOFF FAIL in run 019 on slack alone: −0.115 ns at slow in function mode from
-  `scan_in[13]` into `u_part3` (two endpoints). The other 29 checks pass, DRC, LVS, electrical, clocks, IR drop,
-  gate-level runs and levels among them. The ECO of commit d969296, run on the same routed top, gave a layout
-  that passes every design check of its sign-off (setup +0.018 ns, hold +0.020 ns), and flat timing misses on it by
-  0.023 ns on the same path. That layout is not from a clean build.
-- **Own checks in run 019.** Scan shift, four-state run, same-word check, clock levels, TopMetal2 spacing and both
-  floorplan checks pass. Flat timing fails in function mode at slow (−0.236 ns) on the same scan input path.
+- **Partition (`fld_part`).** SIGNOFF PASS in run 020, all 28 checks: setup +0.039 ns, hold +0.075 ns, 26.7 mW.
+- **Top (`quorn_fld`).** SIGNOFF FAIL in run 020 on slack alone: −0.531 ns at slow in function mode from
+  `g_port[2].u_port.rvalid` into the output queue's clock gates and write data (35 endpoints). The other 29 checks
+  pass, DRC, LVS, electrical, clocks, IR drop, gate-level runs and levels among them. A buffer that the clock step
+  put on the wire from `clk` to the tree caused most of it (run 020 record); run 021, without that buffer, ended
+  its ECO at −0.244 ns on the same paths.
+- **Own checks in run 020.** Scan shift, four-state run, same-word check, clock levels, TopMetal2 spacing and both
+  floorplan checks pass. Flat timing fails in function mode at slow (−0.531 ns) on the same paths; the scan inputs
+  and `rst_n` into the partitions, which decided run 019, now pass there (+0.180 and +0.112 ns).
+- **Mutant proofs.** `make check-mutant-proofs` passes at the current commit (every proof holds, every control
+  fails), and CI runs it.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| partition setup at slow 1.08 V 125 C | 8.695 ns, 260 ps uncertainty, 5% OCV | +0.048 ns | run 019, partition sign-off |
-| partition hold at slow, typical and fast | 50 ps uncertainty | +0.076 ns | run 019, partition sign-off |
-| partition slew, capacitance, fanout | Liberty limits | pass | run 019, partition sign-off |
-| partition IR drop, DRC, LVS, routing, antennas | 1.5% per rail; clean | pass (SRAMs as the kit's black boxes) | run 019, partition sign-off |
-| top setup at slow 1.08 V 125 C | 8.695 ns, 260 ps uncertainty, 5% OCV | −0.115 ns (`scan_in[13]` into `u_part3`); +0.018 ns with the ECO of d969296 on the same route | run 019, top sign-off |
-| top hold at slow, typical and fast | 50 ps uncertainty | +0.017 ns | run 019, top sign-off |
-| top slew, capacitance, fanout | Liberty limits | pass | run 019, top sign-off |
-| top IR drop, DRC, LVS, routing, antennas, clocks | 1.5% per rail; clean | pass | run 019, top sign-off |
-| sample ports | a buffer between every port and the logic | all 160, in a strip of top rows | run 019, sign-off and floorplan check |
-| flat timing of the whole block | met | fails in function mode at slow, −0.236 ns on `scan_in[13]`; the other three mode and corner pairs pass | run 019, `make check-flat-sta` |
-| cross-level clocks | boundary skew as specified | pass | run 019, `make check-clock-levels` |
-| scan shift through every chain | all chains | 21 top and 4 partition chains pass | run 019, `make check-scan` |
-| TopMetal2 spacing (TM2.bR) in the final GDS | none under 5 um | 0 violations | run 019, `make check-tm2` |
-| sustained sample rate | 455 MS/s or more | 460 MS/s | run 019, bench run `test=workload` |
-| coverage | 90% of lines and branches | pass at both levels | run 019 |
-| mutants | 26 of 30 and 14 of 20 | pass at both levels | run 019 |
+| partition setup at slow 1.08 V 125 C | 8.695 ns, 260 ps uncertainty, 5% OCV | +0.039 ns | run 020, partition sign-off |
+| partition hold at slow, typical and fast | 50 ps uncertainty | +0.075 ns | run 020, partition sign-off |
+| partition slew, capacitance, fanout | Liberty limits | pass | run 020, partition sign-off |
+| partition IR drop, DRC, LVS, routing, antennas | 1.5% per rail; clean | pass (SRAMs as the kit's black boxes) | run 020, partition sign-off |
+| top setup at slow 1.08 V 125 C | 8.695 ns, 260 ps uncertainty, 5% OCV | −0.531 ns (`g_port[2].u_port.rvalid` into `u_framer.u_fifo`); −0.244 ns after the ECO of run 021 (flow figure, no sign-off) | run 020, top sign-off |
+| top hold at slow, typical and fast | 50 ps uncertainty | +0.078 ns | run 020, top sign-off |
+| top slew, capacitance, fanout | Liberty limits | pass | run 020, top sign-off |
+| top IR drop, DRC, LVS, routing, antennas, clocks | 1.5% per rail; clean | pass | run 020, top sign-off |
+| sample ports | a buffer between every port and the logic | all 160, in a strip of top rows | run 020, sign-off and floorplan check |
+| flat timing of the whole block | met | fails in function mode at slow, −0.531 ns on the same paths; the other three mode and corner pairs pass | run 020, `make check-flat-sta` |
+| cross-level clocks | boundary skew as specified | pass | run 020, `make check-clock-levels` |
+| scan shift through every chain | all chains | 21 top and 4 partition chains pass | run 020, `make check-scan` |
+| TopMetal2 spacing (TM2.bR) in the final GDS | none under 5 um | 0 violations | run 020, `make check-tm2` |
+| sustained sample rate | 455 MS/s or more | 460 MS/s | run 020, bench run `test=workload` |
+| coverage | 90% of lines and branches | pass at both levels | run 020 |
+| mutants | 26 of 30 and 14 of 20 | pass at both levels | run 020 |
 | partition cells at synthesis | planned 17,500 | 17,554 at `CHANS` = 8 | runs/007-channel-table-size.rst |
-| outline | rectangular, near 4:3 | 3,300.96 x 2,475.9 um die (4:3), 3,260.64 x 2,438.1 um core | run 019, sign-off goals |
+| outline | rectangular, near 4:3 | 3,300.96 x 2,475.9 um die (4:3), 3,260.64 x 2,438.1 um core | run 020, sign-off goals |
 | flat utilization at the floorplan | 52% | 52.05% | run 016, floorplan check |
 | channels between partitions | at most 40 um | 37.8 um | run 016, floorplan check |
-| detailed routing of the top | | 59 min, three antenna rounds (run 016: 42 min, two) | run 019 |
+| detailed routing of the top | | 49 min, two antenna rounds (run 021: 43 min) | run 020 |
 | sky130 reference at 100 MHz | netlist passes the top testbench | 12 of 12 runs pass at commit 2974593; meets tt and ff, misses ss by 3.66 ns; 139 mW at tt with a default activity (estimate) | runs/reference-100mhz.rst |
 
-Closed in run 019 and the work before it:
+Closed in runs 020 and 021 and the work before them:
 
-- The partition's memory outputs are measured in the ECO's mend and buffered above 97% of their limit, since the
-  flow's own check passes a pin that is less than 1 fF over. The partition signs off.
-- The top buffers nets longer than 500 um before routing, and at global route it puts hold delay cells in front of
-  the hold endpoints alone. Setup at global route was −0.037 ns in run 019 against −0.305 ns in run 017, and the
-  output queue's paths no longer lead there.
-- The top's sign-off, DRC and LVS included, passes every check but slack, and takes under half an hour.
-- Bench tests catch the partition reset synchronizer's mutant (the `reset_core` run checks the clk edge at which a
-  partition leaves reset) and the full drop counter's mutant (`make check-counter-full`, a bench of its own).
-- The sky130 reference netlist passes all twelve bench runs at the current RTL.
+- The estimates before routing take the extraction's capacitance scale of each corner (1.12 at slow, 0.88 at fast).
+  The partition's setup after detailed routing went from −0.063 ns (run 019) to +0.008 ns.
+- The partition counts on 0.5 ns of minimum input delay at `rst_n` and the scan inputs, which the top provides
+  from its north edge, instead of putting 1.3 ns of delay cells behind them. The far partition's scan and reset
+  paths no longer limit the top.
+- The top's clock root wire is left as the tree builder balanced it (commit 3651fde, run 021): hold delay cells at
+  global route 1,369 against 2,815 in run 020.
+- The bank clock-gate mutant is proved equivalent under the merger's drain rule, after a fault in the proof
+  script that freed some compared conditions was fixed, so every mutant proof passes.
+- The timing views add the SDC's derates to their setup and hold values (integration notes, section Timing models
+  against the routed levels).
 
 Open items:
 
-- One `make signoff` from a clean checkout of the current commit. The scan inputs of the two southern partitions
-  enter at the north edge and cross the die, so their setup in function mode has no structural margin: +0.018 ns
-  at sign-off after the current ECO, and flat timing reads that path worse than the block's views. Moving those
-  ports to the south edge moved the placement, and that trial missed by 0.534 ns at global route and by 1.327 ns
-  after detailed routing (run 019).
-- Mutants: the top's survivors are answered by proofs (scripts/mutant_proofs, `make check-mutant-proofs`) or by
-  tests, but the full-counter test is not part of the sign-off bench, so the sign-off's mutant check still counts
-  it. In the partition the bank clock-gate enable proof does not close; the mutant is taken as equivalent on a
-  written argument and bench evidence only, so `make check-mutant-proofs` fails. This is listed here rather than
-  in signoff/pending, which holds only items of the sign-off command.
-- The Liberty models now carry the OCV derates in their setup and hold values, and the top's are written without
-  its SDC's drivers. On run 019, `make check-handoff-timing` still fails on three figures at slow: the partition's
-  `drn_rdata[35]` clock to output (-0.054 ns), the top's `prof_data[4]` clock to output (-0.050 ns) and its
-  `scan_in[18]` setup (-0.057 ns), against a 50 ps bound (integration notes, section Timing models against the
-  routed levels). Typ and fast pass. Run 019's sign-off read the earlier partition views and top SDC, and `make handoff`
-  collects only the files that sign-off read, so the new views wait for the next sign-off run.
+- The output queue's paths from `g_port[2].u_port.rvalid` lose about 0.8 ns between global and detailed routing.
+  Their nets run long on Metal5, whose capacitance the estimate takes at about half the extraction's, and the
+  queue's clock gates sit on the branch whose root wire the estimate reads about 0.4 ns slow (run 020 record).
+  Repair before routing and the ECO's own estimate cannot see these paths until the estimates agree with the
+  extraction. Then one `make signoff` from a clean checkout of the current commit.
+- Mutants: the full-counter test is not part of the sign-off bench, so the sign-off's mutant check still counts it
+  as a survivor (the bars pass). The bank proof holds only under the merger's drain rule, which is taken from the
+  interface specification (section Partition ports) and not proved on the merger.
+- The hand-off's Liberty models now carry the derates, but `make check-handoff-timing` still fails at slow on
+  three port groups by up to 7 ps over its 50 ps bound on run 019's databases, from the drivers of the model's ports (integration notes).
+  The hand-off views are still those of run 014, and a sign-off must run with the new views before `make handoff`
+  can collect them.
 - The flow's extraction is OpenROAD's with the kit's nominal rules, scaled as `signoff` scales it; no other
   extractor was compared. Scan shift is simulated without delays.
 - Release 1.0 waits for the closing `make signoff`.
@@ -102,7 +104,7 @@ KLayout, SymbiYosys with Yices (the mutant proofs), Python 3 with NumPy, and the
 | `make handoff` | every signed-off view of both levels in build/handoff with a manifest; fails on a view not from the signed-off database |
 | `make check-handoff-timing`, `make handoff-clock-latency` | the hand-off's timing models against the routed levels per port group; each level's clock insertion delay |
 | `make check-port-table` | every memory and clock-gate wrapper of the sky130 reference against the final netlists |
-| `make -j2 signoff` | both levels from the RTL to GDS, `signoff run --record` on each, then every own check; fails unless both give SIGNOFF PASS and every check passes (run 019: partition PASS, top FAIL on slack) |
+| `make -j2 signoff` | both levels from the RTL to GDS, `signoff run --record` on each, then every own check; fails unless both give SIGNOFF PASS and every check passes (run 020: partition PASS, top FAIL on slack) |
 | `make check-floorplan-part`, `make check-floorplan-top` | floorplan and scan targets of a placed level |
 | `make check-scan`, `make check-x` | scan shift through every chain, four-state run of the RTL |
 | `make check-collision`, `make check-mutant-proofs` | the same-word assertion firing on a copy with the loop's forwarding broken; equivalence proofs of surviving mutants |
