@@ -6,13 +6,13 @@ is synthesized at the old part's 100 MHz and timed with the reference SDC (const
 This table lists every sky130 memory and clock-gate instance against its SG13G2 replacement, and every constraint of
 the reference SDC against the final SG13G2 ones, with the reason for each difference.
 
-The instances were compared between the reference netlist that ``make reference`` writes (build/reference/quorn_fld.v)
-and the final netlists of run 014, ``6_final.v`` of the top (built at 9fbb631) and of the partition (built at
-1a1311d), as delivered in the hand-off. ``make check-port-table`` lists every memory and clock-gate cell of each by
-its wrapper's instance path and fails when a wrapper is in one netlist only. It found the same 18 memory wrappers
-and 97 clock-gate wrappers in both. The constraints were compared with constraints/quorn_fld.func.sdc and
-quorn_fld.shift.sdc, and with constraints/fld_part.func.sdc and fld_part.shift.sdc, all four as signed off in run
-014.
+The instances were compared between the reference netlist that ``make reference`` writes (build/reference/quorn_fld.v,
+built at commit 2974593) and the final netlists of run 020, ``6_final.v`` of the top and of the partition, both
+built at commit 44055ee from a clean checkout. ``make check-port-table`` lists every memory and clock-gate cell of
+each by its wrapper's instance path and fails when a wrapper is in one netlist only. It found the same 18 memory
+wrappers and 97 clock-gate wrappers in both. The constraints were compared with constraints/quorn_fld.func.sdc and
+quorn_fld.shift.sdc, and with constraints/fld_part.func.sdc and fld_part.shift.sdc, as of commit d900926 (run 020
+read them at 44055ee; the later change sets the top's driving cells only outside its timing view session).
 
 Instance names are RTL hierarchy paths. The reference netlist is flat, so they appear there as prefixes of the
 flattened cell names (``u_part0.u_bank0.u_macro0.u_macro``). The SG13G2 top keeps each partition as an instance of
@@ -264,13 +264,15 @@ The SG13G2 rows give the top's SDC unless they name the partition's.
      - Internal nets in the reference. Half the core period, registered on both sides of the boundary.
    * - partition reset and test (``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``)
      - none
-     - 6.5 ns in and out
-     - Internal nets in the reference. These ports are not registered at the boundary.
-   * - partition drivers and loads
+     - 6.5 ns in and out, minimum 0.5 ns on ``rst_n`` and ``scan_in``
+     - Internal nets in the reference. These ports are not registered at the boundary. The top brings ``rst_n``
+       and the scan inputs from its north edge and holds each instance's pins to the 0.5 ns in its own hold repair,
+       so the partition puts no delay cells behind them.
+   * - partition and top drivers and loads
      - none
-     - ``sg13g2_buf_8`` on ``clk``, ``sg13g2_buf_4`` on inputs, 10 fF; none in the timing view
-     - The timing view is written without drivers, because the model would count the driving cell into every arc
-       and the top applies its own.
+     - ``sg13g2_buf_8`` on ``clk``, ``sg13g2_buf_4`` on inputs, 10 fF; none in either level's timing view
+     - The timing views are written without drivers, because the model would count the driving cell into every
+       arc and the level above applies its own.
    * - corners
      - sky130_fd_sc_hd tt_025C_1v80, ss_100C_1v60 and ff_n40C_1v95, SRAM TT_1p8V_25C at each
      - slow, typical and fast for cells and macros
