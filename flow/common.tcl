@@ -65,37 +65,54 @@ proc write_stage {name} {
   file rename -force $build/$name.tmp $build/$name
 }
 
-# Parasitics and layers
-# The platform's wire and layer values are nominal, while extraction gives
-# each corner the capacitance that sign-off gives it (rc_scale, below). The
-# estimates before routing take the same scale, so that repair at placement
-# and global route sees the capacitance that the routed design will have. With
-# the nominal values, run 019's path from g_port[2].u_port.rvalid into the
-# output queue's clock gates read +0.08 ns at global route and -0.74 ns once
-# routed and extracted, each of its wire-loaded stages about 10% slower.
+# PARASITICS AND LAYERS
+# Each level reads its own nominal wire and layer values (layer_rc.tcl beside
+# its config), fitted to its routed extraction. Extraction gives each corner
+# the capacitance that sign-off gives it (rc_scale, below), and the estimates
+# before routing take the same scale on capacitance, so that repair at
+# placement and global route sees the capacitance that the routed design will
+# have. The platform's values, correlated on small designs, put the top's
+# Metal5 at 0.61 of its extracted capacitance and Metal2 at 5.8 times its
+# extracted resistance. On the top routed from run 020's placement, the worst
+# 200 setup endpoints at global route read a median of 0.75 ns more slack
+# than routed with those values, and 0.05 ns with the fitted ones.
 proc set_layers {} {
-  global platform top_routing_layer rc_scale loaded_corners
-  set file [open $platform/setRC.tcl]
+  global flow design top_routing_layer rc_scale loaded_corners
+  set path $flow/$design/layer_rc.tcl
+  set file [open $path]
   set text [read $file]
   close $file
   foreach corner $loaded_corners {
     set scale [dict get $rc_scale $corner]
     set where [expr {[llength $loaded_corners] > 1 ? [list -corner $corner] : {}}]
     set scaled 0
+    set layers {}
     foreach line [split $text \n] {
       set line [string trim $line]
       if {$line eq "" || [string index $line 0] eq "#"} continue
-      if {![regexp {^set_(layer|wire)_rc\s} $line]} { utl::error FLW 3 "setRC.tcl: unread line: $line" }
+      if {![regexp {^set_(layer|wire)_rc\s} $line]} { utl::error FLW 3 "$path: unread line: $line" }
       set words $line
       set at [lsearch -exact $words -capacitance]
       if {$at >= 0} {
         lset words [expr {$at + 1}] [expr {[lindex $words [expr {$at + 1}]] * $scale}]
         incr scaled
       }
+      set at [lsearch -exact $words -layer]
+      if {$at >= 0} { lappend layers [lindex $words [expr {$at + 1}]] }
       {*}$words {*}$where
     }
-    if {!$scaled} { utl::error FLW 4 "setRC.tcl sets no capacitance" }
+    if {!$scaled} { utl::error FLW 4 "$path sets no capacitance" }
     puts "wire and layer capacitance at $corner: $scale x nominal, $scaled values"
+  }
+
+  # Every routing layer must have its own values. The platform's file left
+  # out TopMetal1, which the top routes on.
+  set tech [[ord::get_db] getTech]
+  set bottom [[$tech findLayer Metal2] getNumber]
+  set top [[$tech findLayer $top_routing_layer] getNumber]
+  foreach routing [$tech getLayers] {
+    if {[$routing getType] ne "ROUTING" || [$routing getNumber] < $bottom || [$routing getNumber] > $top} continue
+    if {[$routing getName] ni $layers} { utl::error FLW 5 "$path has no values for [$routing getName]" }
   }
   set_routing_layers -signal Metal2-$top_routing_layer -clock Metal2-$top_routing_layer
 }
