@@ -279,11 +279,13 @@ proc extract_wires {prefix corners loaded} {
   global platform rc_scale
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  set applied 1.0
+  # adjust_rc scales the extraction as the rules gave it, not as the last
+  # call left it, so each corner passes its own factor. Chained factors gave
+  # the fast SPEFs of every two-corner extraction 0.88 / 1.12 = 0.786 x
+  # nominal.
   foreach corner $corners {
-    set factor [expr {[dict get $rc_scale $corner] / $applied}]
+    set factor [dict get $rc_scale $corner]
     adjust_rc -cc_factor $factor -gndc_factor $factor
-    set applied [dict get $rc_scale $corner]
     write_spef ${prefix}_$corner.spef
   }
   read_corner_spefs $prefix $loaded
