@@ -1,11 +1,12 @@
-020 Scaled estimates, partition pin budget and the clock root wire
-==================================================================
+020 Scaled estimates, partition pin budget, clock root wire and fitted wire values
+==================================================================================
 
 Run 019 missed the top's setup by 0.115 ns from ``scan_in[13]`` into ``u_part3``, and after the ECO the worst path
 was the one from ``g_port[2].u_port.rvalid`` into the output queue's clock gates (+0.018 ns at sign-off), which had
 read +0.08 ns at global route and -0.74 ns once routed. This record covers the two causes found on run 019's
 databases, one ``make -j2 signoff`` from a clean checkout of commit 44055ee (run 020), a second one with a wider
-repair margin at global route that was stopped, and a trial of the top from run 020's placement (run 021).
+repair margin at global route that was stopped, a trial of the top from run 020's placement (run 021), and a trial
+of estimates fitted to the extraction (run 022).
 
 Causes
 ------
@@ -181,9 +182,76 @@ queue's clock gates sit on the root buffer's branch, whose wire the global-route
 than the extraction. The ECO's own estimate of its edits has the same fault: it expected +0.240 ns and got -0.244 ns
 once rerouted and extracted.
 
+Run 022
+-------
+
+Commit 4aaaade gives each level's estimates wire and layer values fitted to its own routed extraction
+(scripts/rc_correlation: every routed net's length by layer and vias from the database, against the SPEF's total
+capacitance and summed resistance, least squares at nominal). The top's values come from run 021's routed top and
+the partition's from run 020's. The extraction takes the kit's sheet resistance, so every thin layer fits to about
+0.44 ohm/um, where the platform's values have 0.63 to 2.5 ohm/um, and the top's Metal5 fits to 0.141 fF/um against
+the platform's 0.086 fF/um. Capacitance R² is 0.975 at the top and 0.977 in the partition.
+
+On run 021's netlist after global-route repair, routed again and estimated (slow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - extracted after detailed routing
+     - global route, platform values
+     - global route, fitted values
+   * - ``u_framer.push_word[45]``
+     - 0.207 pF
+     - 0.104 pF
+     - 0.159 pF
+   * - wire delay from ``clk`` to ``clkbuf_0_clk``
+     - 0.212 ns
+     - 0.604 ns
+     - 0.288 ns
+   * - worst 200 endpoints, estimate less routed, median and largest
+     -
+     - +0.750, +1.811 ns
+     - +0.045, +0.562 ns
+
+Run 022 is a trial of the fitted values from run 021's clock tree (global route with repair, detailed route, ECO
+and mend, with run 020's partition views), not a clean build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 021 (platform values)
+     - run 022 (fitted values)
+   * - global route after repair
+     - -0.046 ns, 26,829 cells
+     - +0.077 ns, 25,907 cells
+   * - detailed route (hold at slow)
+     - -0.860 ns (-0.013 ns)
+     - -0.248 ns (+0.223 ns)
+   * - detailed route time
+     - 43 min
+     - 52 min, three antenna rounds
+   * - ECO and mend (hold at slow and fast, cells)
+     - -0.244 ns (+0.227, +0.041 ns, 27,501)
+     - +0.219 ns (+0.219, +0.063 ns, 26,129)
+
+The gap between global and detailed routing fell from 0.81 to 0.33 ns, and the ECO, whose estimate of its own
+edits now uses the fitted values too, closed the top's flow timing with 0.22 ns to spare (it changed 101 cells). Most of what is left is coupling: 37 fF of
+``u_framer.push_word[45]``'s 207 fF is to one neighbouring net. Nets under 25 um read 1.5 to 2.3 times their
+extracted capacitance at global route with either set of values, because their global routes are longer than the
+detailed ones, and that makes the partition's global route read -0.358 ns with the fitted values against +0.008 ns
+routed.
+
+The same work found that ``adjust_rc`` scales the extraction as the rules gave it, not as the previous call left it,
+so every two-corner extraction of the flow (detailed route and ECO) wrote its fast SPEF at 0.786 times nominal
+instead of 0.88. Hold at fast after routing was therefore timed on about 11% less wire capacitance than intended.
+Commit ec458eb passes each corner its own factor. Sign-off extracts on its own and was not affected.
+
 Open
 ----
 
-- The estimates before routing need per-layer values that agree with the extraction, on Metal5 and on the clock
-  root wire above all. Until then repair at global route and the ECO cannot see the output queue's paths.
-- No ``make signoff`` has run with commit 3651fde or later. Run 021's top had no sign-off run.
+- The estimates before routing still read coupling-heavy long nets optimistic and short nets pessimistic (run 022).
+- No ``make signoff`` has run with commit 3651fde or later. Runs 021 and 022 had no sign-off run.
+- The fitted values come from one routed build of each level. The fit should be run again on the next clean
+  build's routed levels.

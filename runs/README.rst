@@ -288,6 +288,15 @@ with each corner in a session of its own. Cell area leaves out the macros and th
      - 0
      - not run
      - 535,348
+   * - 022
+     - quorn_fld
+     - trial of wire values fitted to the extraction, global route to mend from run 021's clock tree
+     - +0.219
+     - 0
+     - +0.219 / +0.063
+     - 0
+     - 0 (router)
+     - 515,734
 
 Records: ``001-first-synthesis.rst``, ``002-test-inputs-at-placement.rst``, ``003-top-port-buffers.rst``,
 ``004-placed-levels.rst``, ``008-outline-at-rtl-freeze.rst``, ``009-partition-congestion.rst``,

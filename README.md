@@ -13,8 +13,10 @@ spectrometer's 288-bit bus through two register stages.
 
 The block is **not signed off**. The figures below come from run 020, one `make -j2 signoff` from a clean checkout
 of commit 44055ee (3 h 2 min), unless a row names another run. Commits after it change the top's clock tree step
-(tried in run 021 on run 020's placement, not a clean build), the timing views (they now carry the SDC's OCV derates
-on their setup and hold values), the mutant proofs and CI; no `make signoff` has run with them. The RTL is frozen
+(tried in run 021 on run 020's placement), the wire values of the estimates before routing, which are now fitted to
+each level's own extraction (tried in run 022 from run 021's clock tree), the fast corner's extraction scale, the
+timing views (they now carry the SDC's OCV derates on their setup and hold values), the mutant proofs and CI. Runs
+021 and 022 are not clean builds, and no `make signoff` has run with these commits. The RTL is frozen
 at commit 216dc6b, apart from the memory wrapper's simulation-only reset input of run 015.
 
 - **Partition (`fld_part`).** SIGNOFF PASS in run 020, all 28 checks: setup +0.039 ns, hold +0.075 ns, 26.7 mW.
@@ -22,7 +24,8 @@ at commit 216dc6b, apart from the memory wrapper's simulation-only reset input o
   `g_port[2].u_port.rvalid` into the output queue's clock gates and write data (35 endpoints). The other 29 checks
   pass, DRC, LVS, electrical, clocks, IR drop, gate-level runs and levels among them. A buffer that the clock step
   put on the wire from `clk` to the tree caused most of it (run 020 record); run 021, without that buffer, ended
-  its ECO at −0.244 ns on the same paths.
+  its ECO at −0.244 ns on the same paths, and run 022, with the fitted wire values, its detailed route at
+  −0.248 ns against run 021's −0.860 ns and its ECO at +0.219 ns (flow figures).
 - **Own checks in run 020.** Scan shift, four-state run, same-word check, clock levels, TopMetal2 spacing and both
   floorplan checks pass. Flat timing fails in function mode at slow (−0.531 ns) on the same paths; the scan inputs
   and `rst_n` into the partitions, which decided run 019, now pass there (+0.180 and +0.112 ns).
@@ -35,7 +38,7 @@ at commit 216dc6b, apart from the memory wrapper's simulation-only reset input o
 | partition hold at slow, typical and fast | 50 ps uncertainty | +0.075 ns | run 020, partition sign-off |
 | partition slew, capacitance, fanout | Liberty limits | pass | run 020, partition sign-off |
 | partition IR drop, DRC, LVS, routing, antennas | 1.5% per rail; clean | pass (SRAMs as the kit's black boxes) | run 020, partition sign-off |
-| top setup at slow 1.08 V 125 C | 8.695 ns, 260 ps uncertainty, 5% OCV | −0.531 ns (`g_port[2].u_port.rvalid` into `u_framer.u_fifo`); −0.244 ns after the ECO of run 021 (flow figure, no sign-off) | run 020, top sign-off |
+| top setup at slow 1.08 V 125 C | 8.695 ns, 260 ps uncertainty, 5% OCV | −0.531 ns (`g_port[2].u_port.rvalid` into `u_framer.u_fifo`); +0.219 ns after the ECO of run 022 (flow figure, not a clean build) | run 020, top sign-off |
 | top hold at slow, typical and fast | 50 ps uncertainty | +0.078 ns | run 020, top sign-off |
 | top slew, capacitance, fanout | Liberty limits | pass | run 020, top sign-off |
 | top IR drop, DRC, LVS, routing, antennas, clocks | 1.5% per rail; clean | pass | run 020, top sign-off |
@@ -67,14 +70,20 @@ Closed in runs 020 and 021 and the work before them:
   script that freed some compared conditions was fixed, so every mutant proof passes.
 - The timing views add the SDC's derates to their setup and hold values (integration notes, section Timing models
   against the routed levels).
+- Each level's estimates before routing use wire and layer values fitted to its own routed extraction
+  (scripts/rc_correlation). On the top the worst 200 endpoints at global route read a median of 0.045 ns more
+  slack than routed, against 0.750 ns with the platform's values, and run 022's detailed route lost 0.33 ns to its
+  global route instead of 0.81 ns.
+- Every two-corner extraction of the flow wrote its fast SPEF at 0.786 times nominal, not 0.88, because
+  `adjust_rc` does not chain. Each corner now passes its own factor.
 
 Open items:
 
-- The output queue's paths from `g_port[2].u_port.rvalid` lose about 0.8 ns between global and detailed routing.
-  Their nets run long on Metal5, whose capacitance the estimate takes at about half the extraction's, and the
-  queue's clock gates sit on the branch whose root wire the estimate reads about 0.4 ns slow (run 020 record).
-  Repair before routing and the ECO's own estimate cannot see these paths until the estimates agree with the
-  extraction. Then one `make signoff` from a clean checkout of the current commit.
+- One `make signoff` from a clean checkout of the current commit. The output queue's paths from
+  `g_port[2].u_port.rvalid` decide the top: they lost about 0.8 ns between global and detailed routing with the
+  platform's wire values and 0.33 ns with the fitted ones (run 022), most of the rest being coupling on long Metal5
+  nets. Short nets read pessimistic at global route with either set of values, so the partition's global route
+  reads −0.358 ns with the fitted values against +0.008 ns routed.
 - Mutants: the full-counter test is not part of the sign-off bench, so the sign-off's mutant check still counts it
   as a survivor (the bars pass). The bank proof holds only under the merger's drain rule, which is taken from the
   interface specification (section Partition ports) and not proved on the merger.
