@@ -237,7 +237,22 @@ and mend, with run 020's partition views), not a clean build:
      - +0.219 ns (+0.219, +0.063 ns, 26,129)
 
 The gap between global and detailed routing fell from 0.81 to 0.33 ns, and the ECO, whose estimate of its own
-edits now uses the fitted values too, closed the top's flow timing with 0.22 ns to spare (it changed 101 cells). Most of what is left is coupling: 37 fF of
+edits now uses the fitted values too, closed the top's flow timing with 0.22 ns to spare (it changed 101 cells).
+
+Run 022's mended top was taken to its final database and GDS and signed off (``signoff run`` at commit ec458eb,
+without ``--record``, on run 020's partition and its sign-off)::
+
+   PASS  slack        42 of 42 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  drc ... PASS  lvs ... PASS  gatesim ...
+   SIGNOFF FAIL quorn_fld (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
+
+Setup is +0.219 ns and hold +0.063 ns. Only ``record`` failed, because runs/signoff.csv holds run 020's figures
+(setup -0.531 ns, cell area 579,309 um²) and this layout is outside their tolerance. Flat timing
+(scripts/flat_sta, same netlists and parasitics) passes all four mode and corner pairs, with setup +0.031 ns at slow
+in function mode inside ``u_part2`` (``u_front.out_chan[2]`` to ``u_phase.phase_high[15]``), the scan inputs into
+``u_part3`` at +0.166 ns and ``rst_n`` at +0.225 ns. This layout was built on partition views that do not yet carry
+the derates, and it is not a clean build. Most of what is left is coupling: 37 fF of
 ``u_framer.push_word[45]``'s 207 fF is to one neighbouring net. Nets under 25 um read 1.5 to 2.3 times their
 extracted capacitance at global route with either set of values, because their global routes are longer than the
 detailed ones, and that makes the partition's global route read -0.358 ns with the fitted values against +0.008 ns
@@ -252,6 +267,7 @@ Open
 ----
 
 - The estimates before routing still read coupling-heavy long nets optimistic and short nets pessimistic (run 022).
-- No ``make signoff`` has run with commit 3651fde or later. Runs 021 and 022 had no sign-off run.
+- No ``make signoff`` has run with commit 3651fde or later. Run 021 had no sign-off run, and run 022's sign-off
+  was of a trial layout.
 - The fitted values come from one routed build of each level. The fit should be run again on the next clean
   build's routed levels.

@@ -290,12 +290,13 @@ with each corner in a session of its own. Cell area leaves out the macros and th
      - 535,348
    * - 022
      - quorn_fld
-     - trial of wire values fitted to the extraction, global route to mend from run 021's clock tree
+     - trial of wire values fitted to the extraction, global route to GDS from run 021's clock tree; sign-off
+       passes every design check, fails record
      - +0.219
      - 0
      - +0.219 / +0.063
      - 0
-     - 0 (router)
+     - 0 (sign-off)
      - 515,734
 
 Records: ``001-first-synthesis.rst``, ``002-test-inputs-at-placement.rst``, ``003-top-port-buffers.rst``,

@@ -25,7 +25,9 @@ at commit 216dc6b, apart from the memory wrapper's simulation-only reset input o
   pass, DRC, LVS, electrical, clocks, IR drop, gate-level runs and levels among them. A buffer that the clock step
   put on the wire from `clk` to the tree caused most of it (run 020 record); run 021, without that buffer, ended
   its ECO at −0.244 ns on the same paths, and run 022, with the fitted wire values, its detailed route at
-  −0.248 ns against run 021's −0.860 ns and its ECO at +0.219 ns (flow figures).
+  −0.248 ns against run 021's −0.860 ns and its ECO at +0.219 ns. Run 022's layout passes every design check of
+  its sign-off (setup +0.219 ns, hold +0.063 ns; only `record` failed, against run 020's figures) and flat timing
+  at every mode and corner, but it is a trial on run 020's placement and partition, not a clean build.
 - **Own checks in run 020.** Scan shift, four-state run, same-word check, clock levels, TopMetal2 spacing and both
   floorplan checks pass. Flat timing fails in function mode at slow (−0.531 ns) on the same paths; the scan inputs
   and `rst_n` into the partitions, which decided run 019, now pass there (+0.180 and +0.112 ns).
@@ -38,12 +40,12 @@ at commit 216dc6b, apart from the memory wrapper's simulation-only reset input o
 | partition hold at slow, typical and fast | 50 ps uncertainty | +0.075 ns | run 020, partition sign-off |
 | partition slew, capacitance, fanout | Liberty limits | pass | run 020, partition sign-off |
 | partition IR drop, DRC, LVS, routing, antennas | 1.5% per rail; clean | pass (SRAMs as the kit's black boxes) | run 020, partition sign-off |
-| top setup at slow 1.08 V 125 C | 8.695 ns, 260 ps uncertainty, 5% OCV | −0.531 ns (`g_port[2].u_port.rvalid` into `u_framer.u_fifo`); +0.219 ns after the ECO of run 022 (flow figure, not a clean build) | run 020, top sign-off |
+| top setup at slow 1.08 V 125 C | 8.695 ns, 260 ps uncertainty, 5% OCV | −0.531 ns (`g_port[2].u_port.rvalid` into `u_framer.u_fifo`); +0.219 ns on run 022's trial layout | run 020, top sign-off; run 022, sign-off of the trial layout |
 | top hold at slow, typical and fast | 50 ps uncertainty | +0.078 ns | run 020, top sign-off |
 | top slew, capacitance, fanout | Liberty limits | pass | run 020, top sign-off |
 | top IR drop, DRC, LVS, routing, antennas, clocks | 1.5% per rail; clean | pass | run 020, top sign-off |
 | sample ports | a buffer between every port and the logic | all 160, in a strip of top rows | run 020, sign-off and floorplan check |
-| flat timing of the whole block | met | fails in function mode at slow, −0.531 ns on the same paths; the other three mode and corner pairs pass | run 020, `make check-flat-sta` |
+| flat timing of the whole block | met | fails in function mode at slow, −0.531 ns on the same paths; the other three mode and corner pairs pass. Run 022's trial layout passes all four (+0.031 ns at slow) | run 020, `make check-flat-sta`; run 022, scripts/flat_sta |
 | cross-level clocks | boundary skew as specified | pass | run 020, `make check-clock-levels` |
 | scan shift through every chain | all chains | 21 top and 4 partition chains pass | run 020, `make check-scan` |
 | TopMetal2 spacing (TM2.bR) in the final GDS | none under 5 um | 0 violations | run 020, `make check-tm2` |
