@@ -298,6 +298,24 @@ with each corner in a session of its own. Cell area leaves out the macros and th
      - 0
      - 0 (sign-off)
      - 515,734
+   * - 023
+     - fld_part
+     - make signoff from a clean checkout of 1c6ef05, fitted wire values, derated views, SIGNOFF PASS
+     - +0.079
+     - 0
+     - +0.081 / +0.068
+     - 0
+     - 0 (sign-off)
+     - 347,296
+   * - 023
+     - quorn_fld
+     - make signoff from a clean checkout of 1c6ef05, SIGNOFF PASS, every own check passes
+     - +0.231
+     - 0
+     - +0.138 / +0.026
+     - 0
+     - 0 (sign-off)
+     - 519,818
 
 Records: ``001-first-synthesis.rst``, ``002-test-inputs-at-placement.rst``, ``003-top-port-buffers.rst``,
 ``004-placed-levels.rst``, ``008-outline-at-rtl-freeze.rst``, ``009-partition-congestion.rst``,
@@ -305,12 +323,13 @@ Records: ``001-first-synthesis.rst``, ``002-test-inputs-at-placement.rst``, ``00
 ``013-eco-stage-and-signoff-timing.rst``, ``014-clean-build-and-signoff.rst``,
 ``015-same-word-assertion-after-reset.rst``, ``016-sample-strip-early-memory-clocks-and-eco-mend.rst``,
 ``017-make-signoff-from-a-clean-checkout.rst``, ``018-signoff-of-the-mended-layouts.rst``,
-``019-wire-limit-endpoint-hold-and-make-signoff.rst`` and ``020-scaled-estimates-pin-budget-and-clock-root.rst``. Records 005, 006 and
+``019-wire-limit-endpoint-hold-and-make-signoff.rst``, ``020-scaled-estimates-pin-budget-and-clock-root.rst`` and ``023-make-signoff-both-levels-pass.rst``. Records 005, 006 and
 007 cover the scan and unknown-output checks, the flat timing and TopMetal2 checks, and the channel-table size. The
 placed levels are in ``fld_part-place.png`` and ``quorn_fld-place.png``, with cells in blue, macros in grey, and the
 areas closed to cells (macros, partitions, halos and channels) hatched. The routed levels are ``fld_part-route.png``
 and ``quorn_fld-route.png``, with Metal2 in green, Metal3 in red, Metal5 in orange and TopMetal1 in purple. The
 congestion maps at global route (``fld_part-groute-congestion.png`` and ``quorn_fld-groute-congestion.png``) run
 from white through yellow to red, with overflow in black. The macros and partitions read as full there, because
-their lower layers are blocked. The pictures of the routed levels, both congestion maps and
-``quorn_fld-route-small.png`` are of run 020, and the others of run 014.
+their lower layers are blocked. The pictures of the routed levels, both congestion maps and the
+small pictures (``quorn_fld-route-small.png``, ``fld_part-route-small.png``, drawn by scripts/layout_image.py at
+800 pixels wide) are of run 023, and the others of run 014.

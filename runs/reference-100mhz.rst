@@ -206,6 +206,17 @@ The failing endpoints at ss of this build were not sorted by unit again. All twe
 new netlist, with the same core cycle counts as in the table above except the average run, which now runs the
 collision tests too (``test=average`` with ``+collide``, 83,161 cycles).
 
+Rebuild at commit 1c6ef05
+-------------------------
+
+``make reference REFERENCE_THREADS=3`` and ``make reference-sim REFERENCE_THREADS=3`` ran from a fresh clone of commit
+1c6ef05 into an empty build folder (14 min together), beside run 023. No file under rtl/ or designs/ changed
+since 2974593. Every timing and power figure of the build log equals the column of commit 2974593 above (setup WNS
++2.537 / −3.656 / +3.478 ns, setup TNS at ss −577.79 ns, hold WNS −0.328 / −0.639 / −0.222 ns, total power
+139.11 / 131.66 / 145.36 mW). All twelve testbench runs passed (``test=workload`` again with
+``FIGURE sample_rate_msps 400.0``). Their core cycle counts equal those of the table above except
+``test=reset_core``, 64,225 against 63,179, since the bench's reset runs changed after commit 2974593.
+
 Buffering before timing
 -----------------------
 

@@ -2,31 +2,31 @@ name,figure,value
 fld_part,bench_cycles,14650
 fld_part,bench_sample_rate_msps,460
 fld_part,bench_window_cycles,8704
-fld_part,cell_area_um2,346901
+fld_part,cell_area_um2,347296
 fld_part,core_area_um2,1.25116e+06
 fld_part,die_area_um2,1.25227e+06
 fld_part,excepted_endpoints,0
 fld_part,exceptions,4
-fld_part,hold_slack_ns,0.075484
+fld_part,hold_slack_ns,0.067814
 fld_part,period_ns,8.695
-fld_part,power_mw,26.7426
-fld_part,setup_slack_ns,0.0386
+fld_part,power_mw,26.9499
+fld_part,setup_slack_ns,0.07941
 fld_part,synth_cells,18292
 fld_part,timed_endpoints,9116
-fld_part,wire_length_um,1.17147e+06
+fld_part,wire_length_um,1.19441e+06
 quorn_fld,bench_cycles,14650
 quorn_fld,bench_sample_rate_msps,460
 quorn_fld,bench_window_cycles,8704
-quorn_fld,cell_area_um2,579309
+quorn_fld,cell_area_um2,519818
 quorn_fld,core_area_um2,7.94977e+06
 quorn_fld,die_area_um2,8.17285e+06
 quorn_fld,excepted_endpoints,318
 quorn_fld,exceptions,14
-quorn_fld,hold_slack_ns,0.077682
+quorn_fld,hold_slack_ns,0.026446
 quorn_fld,max_delays_ns,66.085
 quorn_fld,period_ns,8.695
-quorn_fld,power_mw,154.215
-quorn_fld,setup_slack_ns,-0.530933
+quorn_fld,power_mw,152.873
+quorn_fld,setup_slack_ns,0.231047
 quorn_fld,synth_cells,14017
 quorn_fld,timed_endpoints,20348
-quorn_fld,wire_length_um,3.04712e+06
+quorn_fld,wire_length_um,2.82254e+06
