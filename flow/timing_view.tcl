@@ -17,6 +17,37 @@ if {$stage in {5_2_route 6_final}} {
   estimate_parasitics -placement
 }
 
+# EDGES AT THE PORTS
+# The view is written without the SDC's driving cells, since the chip times
+# its own driver into each pin's capacitance. Each input port still takes the
+# transition that the SDC's driving cell gives there (flow/port_edges.tcl, in
+# a session of its own), since that edge shapes the first cells inside, which
+# the model's arcs hold, and the written check and clock arcs are scalar in
+# the input transition. With ideal edges the models of run 023 read the
+# clock-to-output delays up to 0.060 ns early at slow against the routed
+# levels timed with those drivers.
+set edges $build/${design}_$corner.edges.tsv
+file delete -force $edges
+set ::env(EDGE_OUT) $edges
+if {$stage in {5_2_route 6_final}} { set ::env(EDGE_SPEF) $build/${stage}_$corner.spef }
+if {[catch {exec openroad -no_init -no_splash -exit $flow/port_edges.tcl > $build/${design}_$corner.edges.log 2>@1} message]} {
+  utl::error FLW 8 "port edges of $design at $corner: $message (log $build/${design}_$corner.edges.log)"
+}
+set stream [open $edges]
+gets $stream
+set count 0
+while {[gets $stream line] >= 0} {
+  lassign [split $line \t] name rise fall
+  set port [get_ports $name]
+  set_input_transition -rise $rise $port
+  set_input_transition -fall $fall $port
+  incr count
+}
+close $stream
+set inputs [llength [lsearch -all -inline -not -regexp [lmap port [all_inputs] { get_name $port }] {^(VDD|VSS)$}]]
+if {$count != $inputs} { utl::error FLW 9 "$edges gives edges of $count inputs, $design has $inputs" }
+puts "$design $corner: input transitions of the SDC's drivers on $count inputs"
+
 # MODEL
 # The model would count a source latency into every arc.
 set_clock_latency -source 0 [all_clocks]

@@ -155,7 +155,7 @@ PART_VIEWS := $(foreach corner,slow typ fast,$(FLOW)/$(PART)/$(PART)_$(corner).l
 $(FLOW)/$(PART)/$(PART).lef: $(FLOW)/$(PART)/$(PART_ABSTRACT).odb $(SIG)/flow/abstract_lef.tcl.sha $(FLOW_COMMON)
 	$(call openroad,$(PART),flow/abstract_lef.tcl,abstract_lef,ABSTRACT_STAGE=$(PART_ABSTRACT))
 
-$(FLOW)/$(PART)/$(PART)_%.lib: $(FLOW)/$(PART)/$(PART_ABSTRACT).odb $(SIG)/flow/timing_view.tcl.sha $(SIG)/constraints/$(PART).func.sdc.sha $(FLOW_COMMON)
+$(FLOW)/$(PART)/$(PART)_%.lib: $(FLOW)/$(PART)/$(PART_ABSTRACT).odb $(SIG)/flow/timing_view.tcl.sha $(SIG)/flow/port_edges.tcl.sha $(SIG)/constraints/$(PART).func.sdc.sha $(FLOW_COMMON)
 	$(call openroad,$(PART),flow/timing_view.tcl,timing_view_$*,CORNER=$* ABSTRACT_STAGE=$(PART_ABSTRACT))
 
 # TOP ABSTRACT
@@ -166,7 +166,7 @@ TOP_VIEWS := $(foreach corner,slow typ fast,$(FLOW)/$(TOP)/$(TOP)_$(corner).lib)
 $(FLOW)/$(TOP)/$(TOP).lef: $(FLOW)/$(TOP)/6_final.odb $(SIG)/flow/abstract_lef.tcl.sha $(FLOW_COMMON)
 	$(call openroad,$(TOP),flow/abstract_lef.tcl,abstract_lef,ABSTRACT_STAGE=6_final)
 
-$(FLOW)/$(TOP)/$(TOP)_%.lib: $(FLOW)/$(TOP)/6_final.odb $(SIG)/flow/timing_view.tcl.sha $(SIG)/constraints/$(TOP).func.sdc.sha $(FLOW_COMMON)
+$(FLOW)/$(TOP)/$(TOP)_%.lib: $(FLOW)/$(TOP)/6_final.odb $(SIG)/flow/timing_view.tcl.sha $(SIG)/flow/port_edges.tcl.sha $(SIG)/constraints/$(TOP).func.sdc.sha $(FLOW_COMMON)
 	$(call openroad,$(TOP),flow/timing_view.tcl,timing_view_$*,CORNER=$* ABSTRACT_STAGE=6_final)
 
 .PHONY: top-abstract
