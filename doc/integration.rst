@@ -4,21 +4,23 @@ Quorn-FLD integration notes
 Quorn-FLD is delivered as one hardened block for IHP SG13G2, ``quorn_fld``, 3,300.96 x 2,475.9 um, with the four
 partitions (``fld_part``) and 18 SRAM macros inside it. The chip instantiates the top alone. The partition's views
 are delivered too, because the top's netlist and GDS refer to them. Ports, registers and frames are in the interface
-specification. Every figure below comes from run 014 (top built at commit 9fbb631, partition built at commit
-1a1311d, both signed off in that run) unless it names another run.
+specification. Every figure below comes from run 023 (both levels built from a clean checkout of commit 1c6ef05 in
+one ``make -j2 signoff``, both SIGNOFF PASS) unless it names another run.
 
 Hand-off views
 --------------
 
 ``make handoff`` collects the views into build/handoff/ and writes build/handoff/manifest.tsv (file, view, sha256,
 source database) and build/handoff/signoff.tsv (each level's sign-off report, verdict and database hash). It builds
-nothing. Each view must either be the file that sign-off read, with the sha256 that the level's
-build/signoff/NAME/report.json records under ``inputs``, or be equal to the view that the flow's own script writes
-again from the signed-off ``6_final.odb`` in a fresh session (the SPEF apart from its date line). The database
-itself must have the sha256 recorded at sign-off. A missing view, a view from another database or a database other
-than the signed-off one stops the target, and a refused hand-off leaves no folder behind.
+nothing: the top's LEF and timing views come from ``make top-abstract``, which ``make signoff`` does not run, so the
+hand-off of a sign-off run is ``make top-abstract handoff``. Each view must either be the file that sign-off read,
+with the sha256 that the level's build/signoff/NAME/report.json records under ``inputs``, or be equal to the view
+that the flow's own script writes again from the signed-off ``6_final.odb`` in a fresh session (the SPEF apart from
+its date line). The database itself must have the sha256 recorded at sign-off. A missing view, a view from another
+database or a database other than the signed-off one stops the target, and a refused hand-off leaves no folder
+behind.
 
-.. list-table:: Hand-off of run 014 (sha256 abbreviated; build/handoff/manifest.tsv has it whole)
+.. list-table:: Hand-off of run 023 (sha256 abbreviated; build/handoff/manifest.tsv has it whole)
    :header-rows: 1
    :widths: 26 38 14 22
 
@@ -28,63 +30,69 @@ than the signed-off one stops the target, and a refused hand-off leaves no folde
      - made by
    * - gds/quorn_fld.gds
      - GDS of the top, the partitions' GDS and the kit's cells and macros merged in
-     - 2adef0d3e687
-     - run 014, 9fbb631
+     - b20e22992c09
+     - run 023, 1c6ef05
    * - lef/quorn_fld.lef
      - LEF abstract of the top
-     - 772c72e17bc1
-     - run 014, 9fbb631
+     - bb329ae98887
+     - run 023, 1c6ef05
    * - netlist/quorn_fld.v
      - final netlist of the top, no filler, partitions as ``fld_part`` instances
-     - 9dd35303318a
-     - run 014, 9fbb631
+     - df98cc9166a3
+     - run 023, 1c6ef05
    * - lib/quorn_fld_slow.lib, _typ, _fast
      - Liberty timing model of the top at slow 1.08 V 125 C, typ 1.20 V 25 C, fast 1.32 V −40 C
-     - c3e131eade70, 85bda8f7f0b5, d9ef5acf30b8
-     - run 014, 9fbb631
+     - be618bf8940d, 073b26e0e3aa, 96014b457154
+     - run 023, 1c6ef05
    * - spef/quorn_fld_slow.spef, _typ, _fast
      - parasitics of the top, scaled 1.12, 1.0 and 0.88 times nominal as sign-off scales them
-     - 4df473874585, f1b3c1e99b4d, 46048c907183
-     - run 014, 9fbb631
+     - 5ec1c0de4408, 2e1ef18a7319, 02bc236aed00
+     - run 023, 1c6ef05
    * - sdc/quorn_fld.func.sdc, .shift.sdc
      - constraints of the top in functional mode and in scan shift
-     - 5028ef88183b, 4b9c587716cf
-     - last changed at 44dc23e, read by the top's sign-off of run 014
+     - f2b49e5da6cd, 4b9c587716cf
+     - last changed at d900926 and a1caf20, read by the top's sign-off of run 023
    * - gds/fld_part.gds
      - GDS of the partition
-     - 19dc15af24e6
-     - run 014, 1a1311d
+     - b726c0ec2b93
+     - run 023, 1c6ef05
    * - lef/fld_part.lef
      - LEF abstract of the partition, the one the top was built on
      - 5892570aaed7
-     - run 014, 1a1311d
+     - run 023, 1c6ef05
    * - netlist/fld_part.v
      - final netlist of the partition, no filler
-     - c1ca2da21c22
-     - run 014, 1a1311d
+     - 9d48c4338421
+     - run 023, 1c6ef05
    * - lib/fld_part_slow.lib, _typ, _fast
      - Liberty timing model of the partition, the ones the top was built and signed off on
-     - 3b7504973d89, ee9b59b4c174, 8414f8521552
-     - run 014, 1a1311d
+     - 5d3f1b04d3fc, 524ffe81268f, 3c8b8d76594d
+     - run 023, 1c6ef05
    * - spef/fld_part_slow.spef, _typ, _fast
      - parasitics of the partition, scaled as above
-     - f7371fa02125, 08a58fdac333, 6c65390ffb81
-     - run 014, 1a1311d
+     - 3b8bd98e64b0, 9efe67b0595d, 98c0170843ab
+     - run 023, 1c6ef05
    * - sdc/fld_part.func.sdc, .shift.sdc
      - constraints of the partition
-     - ba759193e024, 6422a91c0e5a
-     - last changed at 44dc23e, read by the partition's sign-off of run 014
+     - 97026f768500, 1b28d39f848a
+     - last changed at 44055ee, read by the partition's sign-off of run 023
 
-The partition's sign-off ends in SIGNOFF PASS. The top's ends in SIGNOFF OPEN, with setup −0.032 ns at one endpoint,
-the electrical items and one gate-level run on its pending list (run 014 record). The hand-off accepts PASS and
-OPEN and writes the verdict into signoff.tsv, so the open items travel with the views.
+Both sign-offs end in SIGNOFF PASS (build/handoff/signoff.tsv, sign-off 1.6d; database sha256 e4d5d0f014df for the
+partition and 97e952534fa9 for the top). The hand-off also accepts OPEN and writes the verdict into signoff.tsv, so
+that open items would travel with the views. ``make top-abstract`` took 5 min and ``make handoff`` 5 min 31 s, three
+threads, in run 023's build folder after the run. The LEF of the partition is byte for byte the one of run 014: its
+outline, pins and obstructions did not change.
+
+The timing views of run 023 were written with ideal edges at every input port. Commit a1eb2f3 writes them with the
+edges that the SDC's driving cells give (section Timing models against the routed levels), so the next build's
+Liberty views differ from the ones listed here.
 
 The SDCs source the sign-off command's sdc.tcl for ``at_mean_arrival``, so they read only where that file is
 installed. A chip team without it must replace each ``{*}$core`` and ``{*}$apb`` with ``-clock`` and the latency in
 the clock table below.
 
-We showed the check failing three ways on copies of the run 014 views in our own build folder. The slow SPEF of the
-partition's ECO database in place of the final one, and a missing ``quorn_fld_typ.lib``, gave::
+The check was seen to fail three ways on copies of the run 014 views. The slow SPEF of the partition's ECO database
+in place of the final one, and a missing ``quorn_fld_typ.lib``, gave::
 
    FAIL fld_part: build/flow/fld_part/6_final_slow.spef is not the view that build/flow/fld_part/6_final.odb gives
    FAIL quorn_fld: build/flow/quorn_fld/quorn_fld_typ.lib is missing
@@ -94,7 +102,8 @@ and the top's ECO database in place of ``6_final.odb`` gave::
 
    FAIL quorn_fld: build/flow/quorn_fld/6_final.odb is not the database signed off (sha256 83a6c3792604 in build/signoff/quorn_fld/report.json)
 
-With the views restored, the hand-off passed with 22 views in 1 min 32 s, three threads.
+In run 023's build, ``make handoff`` before ``make top-abstract`` refused the hand-off with seven faults, one for
+each of the top's LEF, Liberty and SPEF files, which were not yet written.
 
 Clocks
 ------
@@ -102,10 +111,10 @@ Clocks
 ``clk`` (``clk_core``, 115 MHz) and ``apb_clk`` (``clk_apb``, 50 MHz) are asynchronous. The block has its own
 trees, and its SDCs assume an ``sg13g2_buf_8`` driving each clock pin. The insertion delay below is from the pin to
 the clock pins of the sinks, midway between early and late arrival, measured on the routed databases with the
-hand-off's SPEF and the functional SDC (``make handoff-clock-latency``). A partition's registers are clocked at its
-``clk`` pin's arrival plus its own tree, which its timing view gives as a clock tree path.
+hand-off's SPEF and the functional SDC, drivers included (``make handoff-clock-latency``). A partition's registers
+are clocked at its ``clk`` pin's arrival plus its own tree, which its timing view gives as a clock tree path.
 
-.. list-table:: Insertion delay, run 014 (ns; minimum, mean and maximum over the sinks)
+.. list-table:: Insertion delay, run 023 (ns; minimum, mean and maximum over the sinks)
    :header-rows: 1
 
    * - clock, sinks
@@ -113,34 +122,43 @@ hand-off's SPEF and the functional SDC (``make handoff-clock-latency``). A parti
      - typ
      - fast
    * - ``clk``, 3,927 top registers
-     - 2.730, 3.005, 3.356
-     - 1.737, 1.934, 2.162
-     - 1.210, 1.353, 1.498
+     - 2.723, 2.956, 3.283
+     - 1.735, 1.880, 2.090
+     - 1.197, 1.299, 1.445
    * - ``clk``, 2 average memories
-     - 3.272, 3.277, 3.282
-     - 2.114, 2.135, 2.156
-     - 1.484, 1.510, 1.537
+     - 1.959, 1.969, 1.979
+     - 1.224, 1.235, 1.247
+     - 0.836, 0.846, 0.857
    * - ``clk``, the 4 partitions' ``clk`` pins
-     - 1.228, 1.325, 1.396
-     - 0.865, 0.900, 0.941
-     - 0.620, 0.656, 0.682
-   * - partition's own tree (its timing view, min and max clock tree path)
-     - 1.185 to 1.623
-     - 0.780 to 1.113
-     - 0.547 to 0.817
+     - 1.012, 1.126, 1.185
+     - 0.688, 0.755, 0.806
+     - 0.499, 0.544, 0.591
+   * - partition's own tree (its timing view, min and max clock tree path, rise)
+     - 1.115 to 1.799
+     - 0.735 to 1.220
+     - 0.515 to 0.892
    * - ``clk`` of the partition alone, its 1,965 registers, from its own pin
-     - 1.324, 1.439, 1.762
-     - 0.852, 0.930, 1.185
-     - 0.585, 0.645, 0.855
+     - 1.252, 1.479, 1.940
+     - 0.808, 0.953, 1.296
+     - 0.554, 0.655, 0.929
+   * - ``clk`` of the partition alone, its 8 memories
+     - 1.487, 1.604, 1.662
+     - 0.945, 1.019, 1.054
+     - 0.653, 0.703, 0.726
    * - ``apb_clk``, 89 top registers
-     - 0.413, 0.419, 0.425
-     - 0.263, 0.269, 0.276
-     - 0.180, 0.187, 0.194
+     - 0.410, 0.417, 0.422
+     - 0.261, 0.268, 0.273
+     - 0.178, 0.185, 0.191
 
-The top's timing model states the same range as its clock tree path at ``clk``: 1.228 to 3.356 ns at slow, the
-earliest partition pin to the latest top register. The partition alone was measured with the SDC's
-``sg13g2_buf_8`` driving its 168 fF clock pin, so its figures lie up to 0.14 ns above its timing view's, which is
-written without drivers.
+The average memories are clocked about 1 ns before the top's registers at slow, which gives their read paths time
+and their inputs hold (run 016 record). The partition alone was measured with the SDC's ``sg13g2_buf_8`` driving its
+157 fF clock pin, so its figures lie above its timing view's, which is written without drivers.
+
+The top's timing models of run 023 give ``clk`` a min and max clock tree path of 1.784 and 3.132 ns at slow
+(rise) and 1.137 and 2.011 ns at typ. At fast the model gives 0.796 ns as the minimum and 0.547 ns as the
+maximum, below its own minimum and below every register's latency in the table; the views of run 019 gave
+0.778 and 1.427 ns there. The cause was not found. A chip that balances its tree to the model's clock tree paths
+should take the table above at fast instead.
 
 Port budgets
 ------------
@@ -148,20 +166,22 @@ Port budgets
 Every port delay in both levels' SDCs counts from the mean clock arrival at the level's own registers
 (``at_mean_arrival``). Sign-off's sdc.tcl takes every register clock pin of the level except those of block
 instances, so the memories and, at the top, the partitions are left out. It then names as reference pin the
-register whose latency lies nearest that mean at every corner. At the top that mean is 3.005 ns after the edge at
-``clk`` at slow, 1.934 ns at typ and 1.353 ns at fast, and 0.419, 0.269 and 0.187 ns after the edge at ``apb_clk``,
-on the hand-off's SPEF. Sign-off's own extraction gave 3.003 ns at slow (run 014 record, clock levels). The
-partition's budgets count from its own mean, 1.439, 0.930 and 0.645 ns after the edge at its ``clk`` pin.
+register whose latency lies nearest that mean at every corner. At the top that mean is 2.956 ns after the edge at
+``clk`` at slow, 1.880 ns at typ and 1.299 ns at fast, and 0.417, 0.268 and 0.185 ns after the edge at ``apb_clk``,
+on the hand-off's SPEF. Sign-off's own extraction gave the same 2.956 ns at slow (run 023, clock check, port
+skew). The partition's budgets count from its own mean, 1.479, 0.953 and 0.655 ns after the edge at its ``clk``
+pin.
 
 A 3.5 ns input budget on ``smp_data`` lets the data arrive up to 3.5 ns after the clock reaches the block's average
-register, which is 6.5 ns after the edge at the pin at slow. A chip whose own launching and capturing flops are
+register, which is 6.46 ns after the edge at the pin at slow. A chip whose own launching and capturing flops are
 clocked at that mean latency sees the budgets as they stand.
 
 The chip sees the top's registers, so this is the reference of the hand-off. Flat timing (``make check-flat-sta``)
 counts its port delays from the same registers, the top's own with the partitions' registers left out, and names
 the reference pin by the same rule. Counted from the mean over every register of the flat netlist instead, which
 lies 0.2 ns earlier at slow, the spectrometer bus inputs read −0.098 ns of hold on run 014; counted from the top's
-registers they read +0.093 ns.
+registers they read +0.093 ns. In run 023 flat timing counted from the top's registers reads +0.026 ns of hold at
+fast on ``thru_in[231]``, as the top's sign-off does.
 
 Behind each sample port the top has one buffer in a strip of its own rows between the die's west edge and the
 partitions, and it drives ``smp_ready`` the same way (run 016). At slow the port, that buffer and its wires take
@@ -278,19 +298,90 @@ drivers out of the view session, as the partition's does.
      - +0.011
      - ``prof_data[4]``
 
-build/handoff_timing/summary.tsv lists every port group. Typ and fast pass. Three figures at slow still miss the
+build/handoff_timing/summary.tsv lists every port group. On run 019's views three figures at slow missed the
 bound: the partition's ``drn_rdata[35]`` clock to output by 3.9 ps, the top's ``prof_data[4]`` clock to output by
-0.2 ps and its ``scan_in[18]`` setup by 7 ps. Without the derates in either session, on the models as written,
-``drn_rdata[35]`` differs by −0.046 ns, so the derate adds 8 ps to a difference that is there without it. The top's
-two were not timed without derates after the change to its SDC. The model's arcs are written with an ideal edge at
-each port, since its check values are scalar and its clock arcs are indexed by output load only, while both sessions
-drive the ports with the SDC's cells. At the routed top at slow, the ``sg13g2_buf_8`` on ``clk`` takes 0.094 ns into
-the port net and leaves a 0.169 ns edge, which makes the first clock buffer 0.072 ns slower than under an ideal edge
-(clock path of ``thru_out[34]``). In the model session the same driver takes 0.131 ns into the pin's lumped 0.22 pF,
-so the model's ``clk`` figures are about 0.035 ns early there. At ``scan_in[18]`` the view's derated setup value
-(−1.876 ns at slow) lies within 2 ps of the routed top's requirement (−1.874 ns), and the model session's −1.931 ns
-differs from it by the two drivers' delays into the pins' lumped capacitances (0.06 pF on ``scan_in[18]``), which
-were not measured one by one.
+0.2 ps and its ``scan_in[18]`` setup by 7 ps. The model's arcs were written with an ideal edge at each port, since
+its check values are scalar and its clock arcs are indexed by output load only, while both sessions drive the ports
+with the SDC's cells. At the routed top at slow, the ``sg13g2_buf_8`` on ``clk`` takes 0.094 ns into the port net
+and leaves a 0.169 ns edge, which makes the first clock buffer 0.072 ns slower than under an ideal edge (clock path
+of ``thru_out[34]``). In the model session the same driver takes 0.131 ns into the pin's lumped 0.22 pF, so the
+model's ``clk`` figures were about 0.035 ns early there.
+
+Run 023's hand-off, still written with ideal edges, failed the check at slow with seven figures over the bound,
+every one a model earlier or smaller than the routed level; typical and fast passed:
+
+.. list-table:: Figures over the bound, run 023's hand-off (ns, model less routed, slow)
+   :header-rows: 1
+
+   * - level, port group, figure
+     - difference
+     - port
+   * - partition, spine, clock to output (max)
+     - −0.057
+     - ``sts_drop``
+   * - partition, test, clock to output (max)
+     - −0.054
+     - ``scan_out[2]``
+   * - partition, samples, clock to output (max)
+     - −0.053
+     - ``smp_ready``
+   * - top, profiles, clock to output (max)
+     - −0.060
+     - ``prof_data[23]``
+   * - top, test, input setup
+     - −0.052
+     - ``scan_in[11]``
+   * - top, test, clock to output (max)
+     - −0.056
+     - ``scan_out[18]``
+   * - top, thru, clock to output (max)
+     - −0.058
+     - ``thru_out[121]``
+
+Commit a1eb2f3 writes each view with the edge that the SDC's driving cell gives at each input port, clocks
+included. flow/port_edges.tcl reads the level with its functional SDC, drivers and all, and the view's own SPEF in a
+session of its own, since OpenSTA cannot take a driving cell away once it is set, and writes each input's rise and
+fall transition (LEVEL_CORNER.edges.tsv beside the view). flow/timing_view.tcl sets them with
+``set_input_transition`` before ``write_timing_model``, so the drivers' delays stay out of the model and their
+edges are in it. It stops when a port has no driven edge (``FLW-0007``, seen with the partition SDC's ``buf_4``
+limited to ``cfg_*``: ``input drn_bin[0] has no driven edge``) or when the edges and the inputs differ in number.
+At slow the SDC's drivers give the top's ``clk`` a 0.169 ns rising edge, the partition's 0.142 ns, and the data
+inputs up to 0.153 ns (``thru_in[107]``; ``scan_mode`` 0.177 ns).
+
+Written that way from run 023's databases, and compared with run 023's routed sessions, every figure lies within
+the bound at every corner:
+
+.. list-table:: Largest difference at slow, model less routed (ns), run 023's databases
+   :header-rows: 1
+
+   * - level, figure
+     - views as handed off (ideal edges)
+     - views with the drivers' edges
+   * - partition, input setup
+     - −0.044
+     - −0.030
+   * - partition, input hold
+     - −0.037
+     - +0.022
+   * - partition, clock to output
+     - −0.057
+     - +0.030
+   * - top, input setup
+     - −0.052
+     - −0.047 (``scan_in[18]``)
+   * - top, input hold
+     - −0.042
+     - +0.038
+   * - top, clock to output
+     - −0.060
+     - +0.046
+
+The edges move the clock-to-output figures from early to late, and with them the models' earliest clock-to-output
+delays, which a chip's hold check reads, now lie up to 0.046 ns late at slow: within the bound but on the
+optimistic side for hold. Setting only the clock ports' edges, with ideal data edges, was tried first on the same
+databases and made the input checks worse (top ``scan_in[11]`` setup −0.115 ns, 21 figures over), because the
+data inputs' own edges then no longer offset the clock's. The views with the drivers' edges come from the next
+clean build; run 023's hand-off does not have them.
 
 The check also stops on a view that it cannot read. A copy of the hand-off with the partition's slow Liberty cut
 short ended the model session with ``[ERROR STA-0164] ... line 729, syntax error`` and the check with
@@ -298,9 +389,10 @@ short ended the model session with ``[ERROR STA-0164] ... line 729, syntax error
 derates out of both sessions and must then be run on a hand-off made from the models as written
 (LEVEL_CORNER.model.lib), because the views' check values carry the derates.
 
-Until the remaining figures are inside the bound, the chip should keep 60 ps in hand at slow on the top's input
-setup requirements and clock-to-output delays, and the top on the partition's clock-to-output delays, or time the
-block from its netlist and SPEF.
+With run 023's hand-off, the chip should keep 60 ps in hand at slow on the top's input setup requirements and
+clock-to-output delays, and the top on the partition's clock-to-output delays, or time the block from its netlist
+and SPEF. With the views of the next build, 50 ps at slow covers every figure measured here, hold on the models'
+earliest clock-to-output delays among them.
 
 Ports and layers
 ----------------
@@ -308,7 +400,7 @@ Ports and layers
 The ports lie on all four edges, placed by flow/quorn_fld/pins.tcl at a minimum distance of two tracks. Shapes are
 0.72 x 0.2 um on the west and east edges and 0.2 x 0.72 um on the north and south edges.
 
-.. list-table:: Port sides of the final top (6_final.def, run 014)
+.. list-table:: Port sides of the final top (6_final.def, run 023)
    :header-rows: 1
 
    * - edge
@@ -326,29 +418,32 @@ The ports lie on all four edges, placed by flow/quorn_fld/pins.tcl at a minimum 
    * - north, corridor
      - ``thru_in``, 288
      - Metal2, Metal4
-     - x 2,226.2 to 2,443.2
+     - x 2,238.7 to 2,458.6
    * - north, spine
-     - ``apb_*``, ``clk`` (x 2,871.4), ``rst_n``, ``scan_*``, 129
+     - ``apb_*``, ``clk`` (x 2,881.9), ``rst_n``, ``scan_*``, 129
      - Metal2, Metal4
-     - x 2,476.8 to 3,280.3
+     - x 2,486.4 to 3,280.3
    * - south, corridor
      - ``thru_out``, 288
      - Metal2, Metal4
-     - x 2,226.2 to 2,417.3
+     - x 2,238.7 to 2,429.8
 
 Power, keep-outs and TopMetal2
 ------------------------------
 
 The top owns TopMetal2 over its whole area. Its supply pins are the TopMetal2 straps of its grid: horizontal, 4 um
-wide, 50.4 um pitch per net, VSS from y = 26.9 um and VDD from y = 52.1 um, 50 each. All but three run the full
-width of the die and end on the west and east edges, where the chip connects to them. The chip has no layer above
+wide, 50.4 um pitch per net, VSS from y = 26.9 um and VDD from y = 52.1 um, 50 each in run 014's LEF, all but three
+running the full width of the die and ending on the west and east edges, where the chip connects to them. Run
+023's LEF gives the supply pins 146 shapes on VDD and 148 on VSS, all 4 um wide on TopMetal2, of which 48 and 49
+run the full width; the straps were not counted one by one there. The chip has no layer above
 TopMetal2, so it feeds the block from the two edges. The LEF blocks every layer from Metal1 to TopMetal2 over the
 whole outline, so the chip routes nothing over the block and reaches the signal pins from outside the edge. The LEF
 gives no halo. The partitions' supply pins are their TopMetal1 straps, onto which the top's TopMetal2 straps drop.
 
 The static IR-drop limit of 3% per rail is shared as 1.5% for the partition and 1.5% for the top, because the
-drops of the two levels add. Sign-off measured 0.143% on VDD and 0.117% on VSS at the top (1.71 mV at 147 mW on the
-workload) and 0.060% and 0.049% in the partition, with the supply ideal at the block's pins. The drop in the chip's
+drops of the two levels add. Sign-off measured 0.062% on VDD and 0.052% on VSS at the top (0.745 mV and 0.629 mV,
+152.9 mW on the workload with the partitions) and 0.038% and 0.047% in the partition (run 023), with the supply
+ideal at the block's pins. Run 014 had measured 0.143% and 0.117% at the top. The drop in the chip's
 grid up to the strap ends is the chip's and comes on top.
 
 Resets
@@ -385,7 +480,7 @@ Test
 both clocks run at 25 MHz. With ``scan_mode`` high the reset synchronizers pass their raw reset and the memory
 enables are held low. The memories are not tested by scan, and their BIST inputs are tied inactive.
 
-.. list-table:: Scan chains of run 014 (lengths from the scan shift check on the final databases)
+.. list-table:: Scan chains of run 023 (lengths from the floorplan check of the placed levels; the scan shift check passed on the final databases)
    :header-rows: 1
 
    * - chains
@@ -411,10 +506,11 @@ clocks with ``scan_mode`` high, and no capture mode is constrained.
 Not checked
 -----------
 
-- The timing models are optimistic at the inputs by up to 0.31 ns at slow (above), so ``check-handoff-timing``
-  fails on run 014.
-- The top's three sign-off misses of run 014 stay open: setup −0.032 ns at one endpoint, the electrical items and
-  the gate-level run from an all-ones start. Flat timing misses hold by up to 0.098 ns on the ``thru_in`` ports.
+- ``make check-handoff-timing`` fails on run 023's hand-off at slow, with seven figures up to 10 ps beyond its
+  50 ps bound (above). The views written with the drivers' edges passed it on run 023's databases, but no sign-off
+  has run on them yet.
+- The top's fast timing model gives a maximum clock tree path below its minimum (section Clocks); the cause was not
+  found.
 - No chip-level run used these views: no placement of the LEF, no connection of the supply straps, and no DRC or LVS
   of a chip around the GDS.
 - The chip's clock tree, its edges at ``clk`` and ``apb_clk``, and its IR drop up to the strap ends are not

@@ -165,6 +165,44 @@ register latency)::
 The next endpoints at fast are ``u_thru.stage1[28]``, ``[25]``, ``[282]`` and ``[276]`` at +0.030 ns, all with the
 50 ps hold uncertainty of the SDC counted.
 
+Hand-off of this run
+--------------------
+
+``make top-abstract handoff`` in run 023's build folder after the run collected 22 views (the top's LEF and timing
+views are not part of ``make signoff``, and ``make handoff`` before them refused with seven faults, one for each
+missing view of the top). ``make check-handoff-timing`` then failed at slow with seven figures beyond its 50 ps
+bound, each a model early or small against the routed level (worst −0.060 ns, ``prof_data[23]`` clock to output at
+the top); typical and fast passed. ``make handoff-clock-latency`` and ``make check-port-table`` (against the sky130
+reference rebuilt at 1c6ef05) passed. The figures are in the integration notes.
+
+Timing views with the drivers' edges (trial on this run's databases)
+--------------------------------------------------------------------
+
+The views are written without the SDC's driving cells and so, until commit a1eb2f3, with ideal edges at every
+input. Written again from this run's final databases with each input's transition under the SDC's drivers
+(flow/port_edges.tcl), in temporary build folders, the check's model sessions against this run's routed sessions
+put every figure within the bound at every corner, the largest 0.047 ns. Setting only the clock ports' edges was
+tried first and gave 21 figures over the bound, up to 0.115 ns on input setup.
+
+The top's flow from this run's synthesized netlist, on the partition views written that way (run 023's partition
+LEF), was run to global route in a temporary folder to see what the new views do to the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run 023
+     - new partition views
+   * - placement
+     - +0.436 ns
+     - +0.543 ns
+   * - clock tree (hold at slow)
+     - +0.240 ns (−0.236 ns)
+     - +0.135 ns (−0.222 ns)
+   * - global route, after repair (hold at slow, fast; cells)
+     - −0.005 ns (+0.199, +0.010 ns; 25,749)
+     - +0.047 ns (+0.284, +0.072 ns; 26,151)
+
 Open after this run
 -------------------
 

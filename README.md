@@ -60,8 +60,11 @@ Open items:
 - Release 1.0: a clean `make signoff` of the release commit, then the hand-off of that run.
 - `make check-handoff-timing` on run 023's hand-off fails at slow: seven figures lie up to 10 ps beyond its 50 ps
   bound, the models' clock-to-output delays up to 0.060 ns early and one setup requirement (`scan_in[11]`) 0.052 ns
-  small; typical and fast pass. The models are written with ideal edges at the ports, while the comparison
-  drives them with the SDC's cells. The hand-off views in the integration notes are still those of run 014.
+  small; typical and fast pass. Those views were written with ideal edges at the ports. Commit a1eb2f3 writes them
+  with the edges of the SDC's driving cells; on run 023's databases every figure then lies within the bound (worst
+  0.047 ns), and the top's flow on the new partition views read +0.047 ns at global route against −0.005 ns
+  (integration notes, section Timing models against the routed levels; run 023 record). No sign-off has run with
+  them yet. The top's fast timing model gives a maximum clock tree path below its minimum; the cause was not found.
 - Mutants: the full-counter test (`make check-counter-full`) is a bench of its own, so sign-off's mutant check
   still counts that mutant as a survivor (the bars pass). The bank proof holds only under the merger's drain rule,
   which is taken from the interface specification (section Partition ports) and not proved on the merger.
