@@ -165,6 +165,24 @@ register latency)::
 The next endpoints at fast are ``u_thru.stage1[28]``, ``[25]``, ``[282]`` and ``[276]`` at +0.030 ns, all with the
 50 ps hold uncertainty of the SDC counted.
 
+Release bars on this run
+------------------------
+
+After the run, ``signoff run --release`` ran on each level of this build into folders of its own
+(``build/release_check``), with the record that the run had just written in the clone's runs/signoff.csv. It
+compares the main figures with that record, so on the same build it judges the release bars rather than
+reproducibility::
+
+   SIGNOFF PASS fld_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS quorn_fld: 31 passed; not applicable: frozen, rebuilt, faults
+
+``--release`` and ``--record`` do not go together (``SIGNOFF ERROR: CI and releases compare figures with the
+record; write it in a run of your own``), so ``make release`` runs the release bars after ``make signoff``. Its
+other steps were tried in the same build with ``make -j2 -o signoff release-views`` and the target's file of this
+commit: ``reference`` (261 s), ``reference-sim`` (468 s), ``top-abstract``, ``handoff`` (259 s),
+``handoff-clock-latency`` and ``check-port-table`` exited 0, and ``check-handoff-timing`` exited 2 on the same
+seven figures as below, which the target's summary reports as a failure.
+
 Hand-off of this run
 --------------------
 

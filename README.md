@@ -13,9 +13,11 @@ spectrometer's 288-bit bus through two register stages.
 
 The block is **signed off at both levels**. Run 023, one `make -j2 signoff` from a clean checkout of commit
 1c6ef05 into an empty build folder (3 h 7 min), gave `SIGNOFF PASS` for `fld_part` (28 checks) and for
-`quorn_fld` (30 checks), and every own check of the target passed (runs/023-make-signoff-both-levels-pass.rst).
-The figures below come from that run unless a row names another. Release 1.0 is **not made yet**: it needs a
-second `make signoff` from a clean checkout of the release commit, which has not run. The RTL is frozen at commit
+`quorn_fld` (30 checks), and every own check of the target passed (runs/023-make-signoff-both-levels-pass.rst). After
+the run, `signoff run --release` on the same build also gave SIGNOFF PASS at both levels (29 and 31 checks). The
+figures below come from that run unless a row names another. Release 1.0 is **not made yet**: it needs a
+second clean build of the release commit, `make -j3 release` (`make signoff`, the release bars of `signoff`, the
+hand-off and the sky130 reference), which has not run. The RTL is frozen at commit
 216dc6b, apart from the memory wrapper's simulation-only reset input of run 015.
 
 | Target | Specification | Measured | Source |
@@ -57,7 +59,7 @@ What closed the top, each step measured on its own run (records 019 to 023):
 
 Open items:
 
-- Release 1.0: a clean `make signoff` of the release commit, then the hand-off of that run.
+- Release 1.0: a clean `make -j3 release` of the release commit. Commits a1eb2f3 and later change the timing views, so the top is rebuilt on new partition views there; run 023 predates them.
 - `make check-handoff-timing` on run 023's hand-off fails at slow: seven figures lie up to 10 ps beyond its 50 ps
   bound, the models' clock-to-output delays up to 0.060 ns early and one setup requirement (`scan_in[11]`) 0.052 ns
   small; typical and fast pass. Those views were written with ideal edges at the ports. Commit a1eb2f3 writes them
@@ -92,6 +94,7 @@ KLayout, SymbiYosys with Yices (the mutant proofs), Python 3 with NumPy, and the
 | `make check-handoff-timing`, `make handoff-clock-latency` | the hand-off's timing models against the routed levels per port group; each level's clock insertion delay |
 | `make check-port-table` | every memory and clock-gate wrapper of the sky130 reference against the final netlists |
 | `make -j2 signoff` | both levels from the RTL to GDS, `signoff run --record` on each, then every own check; fails unless both give SIGNOFF PASS and every check passes (run 023: both PASS, every check passes) |
+| `make -j3 release` | the release run: `make signoff`, then `signoff run --release` on both levels, the top's views and the hand-off with its timing check and clock latency, and the sky130 reference with its bench runs and the port table; fails unless every step passes (not yet run) |
 | `make check-floorplan-part`, `make check-floorplan-top` | floorplan and scan targets of a placed level |
 | `make check-scan`, `make check-x` | scan shift through every chain, four-state run of the RTL |
 | `make check-collision`, `make check-mutant-proofs` | the same-word assertion firing on a copy with the loop's forwarding broken; equivalence proofs of surviving mutants |
