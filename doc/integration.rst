@@ -157,7 +157,11 @@ and their inputs hold (run 016 record). The partition alone was measured with th
 The top's timing models of run 023 give ``clk`` a min and max clock tree path of 1.784 and 3.132 ns at slow
 (rise) and 1.137 and 2.011 ns at typ. At fast the model gives 0.796 ns as the minimum and 0.547 ns as the
 maximum, below its own minimum and below every register's latency in the table; the views of run 019 gave
-0.778 and 1.427 ns there. The cause was not found. A chip that balances its tree to the model's clock tree paths
+0.778 and 1.427 ns there. Timed again from run 023's final top at fast with an ideal edge at ``clk`` and no
+source latency, as the view is written, the top's registers are clocked from 0.173 ns (``apb_clk`` domain) to
+1.471 ns (``u_regs.u_block_inc_int.q[9]``), the partitions' ``clk`` pins at 0.478 to 0.517 ns and the average
+memory ``u_merger.u_avg_vu`` at 0.858 ns: the model's maximum lies near the partitions' pins and its minimum near
+the memories, not at the registers' extremes. The cause was not found. A chip that balances its tree to the model's clock tree paths
 should take the table above at fast instead.
 
 Port budgets
