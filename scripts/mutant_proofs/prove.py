@@ -21,7 +21,9 @@ def lost_reset(register, reset_line, next_line, plain_block_end):
 
 # PROOFS
 # module: the unit that carries the mutation; rtl: files besides it; edits: (text, replacement), each text
-# found exactly once; control: a mutation of the same unit that changes its outputs.
+# found exactly once; control: a mutation of the same unit that changes its outputs. An entry without edits
+# proves the harness's own assertions on the original unit, and its control runs the harness on the unit with
+# the control's edits in place of the original.
 PROOFS = {
     "drain_cleared": {
         "change": "rtl/fld_drain.v:62: u_drain.cleared is never reset",
@@ -119,6 +121,24 @@ PROOFS = {
         "control": [("      swap2 <= swap1;\n", "      swap2 <= swap1 | valid1;\n")], "control_depth": 1080,
     },
 
+    "drain_rule": {
+        "change": "no swap reaches u_part.u_drain in the two cycles after a request on u_part.drn_valid",
+        "claim": "holds", "harness": "drain_rule.sv", "top": "proof_drain_rule", "module": "qf_merger",
+        "file": "rtl/qf_merger.v",
+        "rtl": ["rtl/rst_sync.v", "rtl/qf_control.v", "rtl/qf_framer.v", "rtl/qf_fifo.v", "rtl/qf_avg_lane.v",
+                "rtl/qf_part_port.v", "rtl/fld_part.v", "rtl/fld_skid.v", "rtl/fld_seed_queue.v", "rtl/fld_front.v",
+                "rtl/fld_chan_table.v", "rtl/fld_phase.v", "rtl/fld_rotator.v", "rtl/fld_detector.v",
+                "rtl/fld_requant.v", "rtl/fld_delay.v", "rtl/fld_accum.v", "rtl/fld_bank.v", "rtl/fld_lane.v",
+                "rtl/fld_drain.v", "rtl/sg13g2/sram_2p_512x32.v", "rtl/sg13g2/clk_gate.v"],
+        "stubs": ["memory_stubs.v", "profile_macro_stub.v"],
+        "before_flatten": ["chformal -remove sram_2p_512x32"],
+        # A drain that starts once any partition has swapped requests the bins of a bank that partition 0 may
+        # still be filling. The first drain comes after the 512-cycle clear, and abc finds it in a fraction of the
+        # time that yices takes.
+        "control": [("  assign rot_ready = &swapped;\n", "  assign rot_ready = |swapped;\n")], "control_depth": 1100,
+        "control_engine": "abc bmc3", "timeout": 300,
+    },
+
     "counter_full": {
         "change": "rtl/qf_counter.v:31: value[19] inverted at the hold input of 'value <= value ^ carry[31:0]' (DROP_COUNT[1]); agrees until an event finds the counter full",
         "claim": "agrees until full", "harness": "counter.sv", "top": "proof_counter", "module": "qf_counter", "file": "rtl/qf_counter.v", "rtl": [],
@@ -145,20 +165,27 @@ def patched(text, edits, what):
 
 
 def run_proof(name, proof, edits, folder, depth, timeout, control=False):
-    mode = "prove"
+    mode, engine = "prove", "smtbmc yices"
     if control and "control_depth" in proof:
         mode, depth = "bmc", proof["control_depth"]
+        engine = proof.get("control_engine", engine)
     shutil.rmtree(folder, ignore_errors=True)
     folder.mkdir(parents=True)
     module = proof["module"]
-    source = (ROOT / proof["file"]).read_text()
-    mutant = patched(source, edits, name).replace(f"module {module} ", f"module {module}_mutant ", 1)
-    (folder / "mutant.v").write_text(mutant)
-    files = [ROOT / path for path in [proof["file"]] + proof["rtl"]] + [HERE / "clock_gate_model.v"]
+    unit = ROOT / proof["file"]
+    files = [ROOT / path for path in proof["rtl"]] + [HERE / "clock_gate_model.v"]
     files += [HERE / stub for stub in proof.get("stubs", [])]
+    if "edits" in proof:
+        mutant = patched(unit.read_text(), edits, name).replace(f"module {module} ", f"module {module}_mutant ", 1)
+        (folder / "mutant.v").write_text(mutant)
+        files = [unit] + files + [folder / "mutant.v"]
+    else:
+        if edits:
+            (folder / unit.name).write_text(patched(unit.read_text(), edits, name))
+            unit = folder / unit.name
+        files = [unit] + files
     defines = " ".join(f"-D{d}" for d in proof.get("defines", []) + (["CONTROL"] if control else []))
-    script = [f"read_verilog -sv -formal {defines} -I{HERE} {path}"
-              for path in files + [folder / "mutant.v", HERE / proof["harness"]]]
+    script = [f"read_verilog -sv -formal {defines} -I{HERE} {path}" for path in files + [HERE / proof["harness"]]]
     # The harness declares each internal signal that it compares under its flattened name (an escaped
     # identifier such as \\mutant.slot), flatten then renames the signal itself with the suffix _1, and the
     # two are joined here.
@@ -175,7 +202,7 @@ def run_proof(name, proof, edits, folder, depth, timeout, control=False):
                else f"connect -nounset -set \\{name} \\{name}_1" for name in names]
     script += ["cd ..", f"prep -top {proof['top']}"]
     config = "\n".join(["[options]", f"mode {mode}", f"depth {depth}", "multiclock on", "",
-                        "[engines]", "smtbmc yices", "", "[script]"] + script + [""])
+                        "[engines]", engine, "", "[script]"] + script + [""])
     (folder / "proof.sby").write_text(config)
     started = time.time()
     # The solver runs in a session of its own, so that a time-out stops it too.
@@ -213,7 +240,7 @@ def main():
         proof = PROOFS[name]
         depth = proof.get("depth", args.depth)
         timeout = proof.get("timeout", args.timeout)
-        verdict, seconds = run_proof(name, proof, proof["edits"], out / name, depth, timeout)
+        verdict, seconds = run_proof(name, proof, proof.get("edits", []), out / name, depth, timeout)
         good = verdict == "PASS"
         if good and "check" in proof:
             good = globals()[proof["check"]]()
@@ -225,7 +252,8 @@ def main():
         verdict, seconds = run_proof(name, proof, proof["control"], out / f"{name}.control", depth,
                                      timeout, control=True)
         good = verdict == "FAIL"
-        print(f"{name + ' control':20s} {'differs' if good else 'NOT SHOWN TO DIFFER'}  ({verdict}, {seconds:.0f} s)")
+        shown = ("fails", "NOT SHOWN TO FAIL") if "edits" not in proof else ("differs", "NOT SHOWN TO DIFFER")
+        print(f"{name + ' control':20s} {shown[0] if good else shown[1]}  ({verdict}, {seconds:.0f} s)")
         failures += not good
     print("PROOFS PASS" if failures == 0 else f"PROOFS FAIL ({failures})")
     return 1 if failures else 0
