@@ -147,16 +147,26 @@ module proof_drain_rule (
 
   // DRAIN RULE
   // The relations that the bank harness assumes, on the swap that the front end hands to the drain unit and the
-  // request at the partition pin.
+  // request at the partition pin, and its model of the bank select.
+  wire \u_part.reset_n ;
+  wire \u_part.flush ;
   wire \u_part.swap ;
+  wire \u_part.bank ;
   wire \u_part.idle_clean ;
   reg [1:0] requested;
+  reg bank;
 
   always @(posedge clk) requested <= {requested[0], drn_valid};
+
+  always @(posedge clk or negedge \u_part.reset_n ) begin
+    if (!\u_part.reset_n ) bank <= 1'b0;
+    else if (\u_part.swap  && !\u_part.flush ) bank <= ~bank;
+  end
 
   always @* begin
     if (\u_part.swap ) assert (requested == 2'b00);
     if (\u_part.swap ) assert (\u_part.idle_clean );
+    assert (\u_part.bank  == bank);
   end
 
   // INVARIANTS
@@ -178,9 +188,11 @@ module proof_drain_rule (
                         \u_part.u_drain.request , drn_valid};
   wire [9:0] swaps = {port_swap, sts_swap, \u_part.u_accum.swap2 , \u_part.u_accum.swap1 , \u_part.u_accum.swap0 ,
                       \u_part.u_valid_delay.stage[3] [0], \u_part.u_valid_delay.stage[2] [0],
-                      \u_part.u_valid_delay.stage[1] [0], \u_part.u_valid_delay.stage[0] [0], \u_part.u_front.out_swap };
-  wire [9:0] in_flight = flight[0] + flight[1] + flight[2] + flight[3] + flight[4] + flight[5] + flight[6] + flight[7]
-                       + flight[8] + flight[9] + flight[10] + flight[11] + flight[12] + flight[13] + flight[14];
+                      \u_part.u_valid_delay.stage[1] [0], \u_part.u_valid_delay.stage[0] [0],
+                      \u_part.u_front.out_swap };
+  wire [9:0] flight_count = flight[0] + flight[1] + flight[2] + flight[3] + flight[4] + flight[5] + flight[6]
+                          + flight[7] + flight[8] + flight[9] + flight[10] + flight[11] + flight[12] + flight[13]
+                          + flight[14];
   wire requesting = \u_merger.draining  && !\u_merger.issued [9];
   wire outstanding = requesting || drn_valid || \u_part.u_drain.request  || \u_part.u_drain.pending ;
 
@@ -189,7 +201,7 @@ module proof_drain_rule (
     assert ((\u_framer.state  == 2'd1) == \u_merger.draining );
     if (!\u_merger.draining ) assert (flight == 15'd0);
     assert (\u_merger.issued  <= 10'd512);
-    if (\u_merger.draining ) assert (\u_merger.issued  >= {1'b0, \u_merger.written } + in_flight);
+    if (\u_merger.draining ) assert (\u_merger.issued  >= {1'b0, \u_merger.written } + flight_count);
 
     // swaps against drains
     if (outstanding) assert (!\u_part.idle_clean );

@@ -55,7 +55,8 @@ What closed the top, each step measured on its own run (records 019 to 023):
   from its north edge, instead of putting 1.3 ns of delay cells behind them (run 020).
 - The timing views add the SDC's derates to their setup and hold values, and the top's view is written without
   the SDC's drivers (integration notes, section Timing models against the routed levels).
-- The bank clock-gate mutant is proved equivalent under the merger's drain rule (`make check-mutant-proofs`).
+- The bank clock-gate mutant is proved equivalent under the merger's drain rule, and the rule itself is proved on
+  the top's run control, framer, merger and a whole partition (`make check-mutant-proofs`).
 
 Open items:
 
@@ -68,8 +69,7 @@ Open items:
   (integration notes, section Timing models against the routed levels; run 023 record). No sign-off has run with
   them yet. The top's fast timing model gives a maximum clock tree path below its minimum; the cause was not found.
 - Mutants: the full-counter test (`make check-counter-full`) is a bench of its own, so sign-off's mutant check
-  still counts that mutant as a survivor (the bars pass). The bank proof holds only under the merger's drain rule,
-  which is taken from the interface specification (section Partition ports) and not proved on the merger.
+  still counts that mutant as a survivor (the bars pass).
 - The top's hold margin at the spectrometer bus inputs is 26 ps beyond the 50 ps uncertainty at fast (78 ps in
   run 020).
 - The flow's extraction is OpenROAD's with the kit's nominal rules, scaled as `signoff` scales it; no other
@@ -97,7 +97,7 @@ KLayout, SymbiYosys with Yices (the mutant proofs), Python 3 with NumPy, and the
 | `make -j3 release` | the release run: `make signoff`, then `signoff run --release` on both levels, the top's views and the hand-off with its timing check and clock latency, and the sky130 reference with its bench runs and the port table; fails unless every step passes (not yet run) |
 | `make check-floorplan-part`, `make check-floorplan-top` | floorplan and scan targets of a placed level |
 | `make check-scan`, `make check-x` | scan shift through every chain, four-state run of the RTL |
-| `make check-collision`, `make check-mutant-proofs` | the same-word assertion firing on a copy with the loop's forwarding broken; equivalence proofs of surviving mutants |
+| `make check-collision`, `make check-mutant-proofs` | the same-word assertion firing on a copy with the loop's forwarding broken; equivalence proofs of surviving mutants and the drain rule that one of them needs |
 | `make check-counter-full` | the drop counters preloaded near full must hold 0xFFFF_FFFF (`COUNTER_MUTANT=1` must fail) |
 | `make check-flat-sta`, `make check-clock-levels`, `make check-tm2` | flat timing, cross-level clocks, TopMetal2 spacing |
 | `make reference reference-sim` | the sky130 reference netlist and its bench runs |
