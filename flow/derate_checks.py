@@ -28,7 +28,8 @@ CHILDREN = {
     "fall_transition": set(),
 }
 CHECKS = {"setup_rising", "hold_rising", "setup_falling", "hold_falling"}
-DELAYS = {"rising_edge", "falling_edge", "combinational", "min_clock_tree_path", "max_clock_tree_path"}
+TREES = {"min_clock_tree_path", "max_clock_tree_path"}
+DELAYS = {"rising_edge", "falling_edge", "combinational"} | TREES
 
 
 class LibertyError(Exception):
@@ -48,6 +49,58 @@ def read_corrections(path):
                 raise LibertyError(f"{path}: {' '.join(key)} is listed twice")
             corrections[key] = (float(row["plain_ns"]), float(row["derated_ns"]))
     return corrections
+
+
+def read_trees(path):
+    trees = {}
+    with open(path) as stream:
+        for row in csv.DictReader(stream, delimiter="\t"):
+            key = (row["pin"], row["timing_type"], row["timing_sense"], row["transition"])
+            if key in trees:
+                raise LibertyError(f"{path}: {' '.join(key)} is listed twice")
+            trees[key] = (float(row["network_ns"]), float(row["latency_ns"]))
+    return trees
+
+
+def set_tree(lines, pin, kind, trees, used, tolerance):
+    """Lines of one clock tree path group, with each value set to the measured latency."""
+    senses = [SIMPLE.match(text.strip()).group(2) for _, text in lines
+              if SIMPLE.match(text.strip()) and text.strip().startswith("timing_sense")]
+    if len(senses) != 1:
+        raise LibertyError(f"line {lines[0][0]}: {kind} of {pin} has {len(senses)} timing senses")
+    written = []
+    table = None
+    for number, text in lines:
+        group = GROUP.match(text.strip())
+        if group and group.group(1) != "timing":
+            if group.group(1) not in ("cell_rise", "cell_fall") or group.group(2).strip() != "scalar":
+                raise LibertyError(f"line {number}: {kind} of {pin} holds {group.group(1)}({group.group(2)})")
+            table = group.group(1).split("_")[1]
+            written.append(text)
+            continue
+        complex_attribute = COMPLEX.match(text.strip())
+        if complex_attribute and table:
+            value = VALUE.match(complex_attribute.group(2).strip())
+            if complex_attribute.group(1) != "values" or not value:
+                raise LibertyError(f"line {number}: scalar table of {pin} holds {complex_attribute.group(2)}")
+            key = (pin, kind, senses[0], table)
+            if key not in trees:
+                raise LibertyError(f"line {number}: no measured latency for {' '.join(key)}")
+            network, latency = trees[key]
+            model = float(value.group(1))
+            # The writer gives the delay to the chosen sink's pin alone. A writer
+            # that counts the sink's own tree fails here, and the step can go.
+            if abs(model - network) > tolerance:
+                raise LibertyError(f"line {number}: {' '.join(key)} is {model:.5f} ns in the model, the delay to "
+                                   f"the sink pin is {network:.5f} ns and the latency {latency:.5f} ns")
+            used.add(key)
+            indent = text[:len(text) - len(text.lstrip())]
+            written.append(f'{indent}values("{latency:.5f}");')
+            continue
+        if text.strip() == "}" and table:
+            table = None
+        written.append(text)
+    return written
 
 
 def derate_check(lines, pin, corrections, used, tolerance):
@@ -106,10 +159,11 @@ def derate_check(lines, pin, corrections, used, tolerance):
     return written
 
 
-def derate(lines, corrections, tolerance):
+def derate(lines, corrections, tolerance, trees=None):
     stack = []
     out = []
     used = set()
+    trees_used = set()
     timing = None
     pin = None
     for number, raw in enumerate(lines, 1):
@@ -144,6 +198,8 @@ def derate(lines, corrections, tolerance):
                     raise LibertyError(f"line {timing[0][0]}: timing group of {pin} has {len(kinds)} timing types")
                 if kinds[0] in CHECKS:
                     out.extend(derate_check(timing, pin, corrections, used, tolerance))
+                elif kinds[0] in TREES and trees is not None:
+                    out.extend(set_tree(timing, pin, kinds[0], trees, trees_used, tolerance))
                 elif kinds[0] in DELAYS:
                     out.extend(line for _, line in timing)
                 else:
@@ -166,26 +222,33 @@ def derate(lines, corrections, tolerance):
     if unused:
         raise LibertyError(f"{len(unused)} measured derates match no check in the model, "
                            f"among them {' '.join(sorted(unused)[0])}")
-    return out, len(used)
+    if trees is not None and set(trees) - trees_used:
+        raise LibertyError(f"{len(set(trees) - trees_used)} measured latencies match no clock tree path in the model, "
+                           f"among them {' '.join(sorted(set(trees) - trees_used)[0])}")
+    return out, len(used), len(trees_used)
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--derates", required=True)
+    parser.add_argument("--clock-trees")
     parser.add_argument("--out", required=True)
     parser.add_argument("--tolerance", type=float, default=0.001)
     args = parser.parse_args()
     try:
         with open(args.liberty) as stream:
             lines = stream.readlines()
-        out, count = derate(lines, read_corrections(args.derates), args.tolerance)
+        trees = read_trees(args.clock_trees) if args.clock_trees else None
+        out, count, tree_count = derate(lines, read_corrections(args.derates), args.tolerance, trees)
     except (LibertyError, KeyError, ValueError) as error:
         print(f"{args.liberty}: {error}", file=sys.stderr)
         return 1
     with open(args.out, "w") as stream:
         stream.write("\n".join(out) + "\n")
     print(f"{args.out}: {count} setup and hold values derated")
+    if trees is not None:
+        print(f"{args.out}: {tree_count} clock tree path values set to the measured latency")
     return 0
 
 

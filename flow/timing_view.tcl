@@ -130,4 +130,40 @@ close $stream
 if {[dict size $derated] != [dict size $plain]} { utl::error FLW 6 "some checks are timed with derates only" }
 puts "$design $corner: [dict size $plain] check arcs measured with and without derates"
 
-puts [exec python3 $flow/derate_checks.py --liberty $model --derates $derates --out $build/${design}_$corner.lib]
+# CLOCK TREE PATHS
+# write_timing_model takes each clock's earliest and latest sink by the
+# latency that includes the sink's own clock tree path, a partition's for
+# example, but writes only the delay to that sink's pin. At fast a partition
+# pin of the top was the latest sink, so the top's maximum left out the
+# partition's tree and read 0.547 ns against a minimum of 0.796 ns. Each value
+# is set instead to the whole latency that report_clock_latency gives with the
+# sinks' own trees, timed as the model is, without derates and source latency.
+set trees $build/${design}_$corner.clock_trees.tsv
+set stream [open $trees w]
+puts $stream "pin\ttiming_type\ttiming_sense\ttransition\tnetwork_ns\tlatency_ns"
+foreach clock $clocks {
+  set clock_pin [get_name [lindex [get_property [get_clocks $clock] sources] 0]]
+  sta::redirect_string_begin
+  report_clock_latency -clock $clock -include_internal_latency -digits 5
+  set report [sta::redirect_string_end]
+  foreach line [split $report \n] {
+    if {[regexp {^(rise|fall) -> (rise|fall)$} $line -> from to]} {
+      set sense [expr {$from eq $to ? "positive_unate" : "negative_unate"}]
+      set internal {0 0}
+    } elseif {[regexp {^\s*(\S+)\s+(\S+) source latency$} $line -> early late]} {
+      set source [list $early $late]
+    } elseif {[regexp {^\s*(\S+)\s+(\S+) internal clock latency$} $line -> early late]} {
+      set internal [list $early $late]
+    } elseif {[regexp {^\s*(\S+)\s+(\S+) latency$} $line -> early late]} {
+      foreach side {min max} total [list $early $late] inserted $source inside $internal {
+        set latency [expr {$total - $inserted}]
+        puts $stream [join [list $clock_pin ${side}_clock_tree_path $sense $to \
+          [format %.5f [expr {$latency - $inside}]] [format %.5f $latency]] \t]
+      }
+    }
+  }
+}
+close $stream
+
+puts [exec python3 $flow/derate_checks.py --liberty $model --derates $derates --clock-trees $trees \
+  --out $build/${design}_$corner.lib]
