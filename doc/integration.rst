@@ -154,15 +154,61 @@ The average memories are clocked about 1 ns before the top's registers at slow, 
 and their inputs hold (run 016 record). The partition alone was measured with the SDC's ``sg13g2_buf_8`` driving its
 157 fF clock pin, so its figures lie above its timing view's, which is written without drivers.
 
-The top's timing models of run 023 give ``clk`` a min and max clock tree path of 1.784 and 3.132 ns at slow
-(rise) and 1.137 and 2.011 ns at typ. At fast the model gives 0.796 ns as the minimum and 0.547 ns as the
-maximum, below its own minimum and below every register's latency in the table; the views of run 019 gave
-0.778 and 1.427 ns there. Timed again from run 023's final top at fast with an ideal edge at ``clk`` and no
-source latency, as the view is written, the top's registers are clocked from 0.173 ns (``apb_clk`` domain) to
-1.471 ns (``u_regs.u_block_inc_int.q[9]``), the partitions' ``clk`` pins at 0.478 to 0.517 ns and the average
-memory ``u_merger.u_avg_vu`` at 0.858 ns: the model's maximum lies near the partitions' pins and its minimum near
-the memories, not at the registers' extremes. The cause was not found. A chip that balances its tree to the model's clock tree paths
-should take the table above at fast instead.
+Each timing view gives every clock port a min and max clock tree path, the earliest and latest latency from the
+port to the clock pins inside, timed without derates and without source latency. OpenSTA's
+``write_timing_model`` chooses those two sinks by their whole latency, which at a block instance includes the
+block's own clock tree path, but writes only the delay to the chosen sink's pin. At fast the latest sink of the
+top is a partition, so run 023's fast view gave ``clk`` a maximum of 0.547 ns (the wire and buffers to
+``u_part1/clk``) against a minimum of 0.796 ns. ``flow/timing_view.tcl`` now takes each value from
+``report_clock_latency -include_internal_latency`` instead, which adds the partition's tree.
+
+.. list-table:: Latest ``clk`` sinks of the top without derates, run 023 (rise, ns)
+   :header-rows: 1
+
+   * - sink
+     - slow
+     - typ
+     - fast
+   * - top register ``u_regs.u_block_inc_int``
+     - 3.132
+     - 2.011
+     - 1.401
+   * - ``u_part1/clk`` pin
+     - 1.030
+     - 0.728
+     - 0.547
+   * - ``u_part1/clk`` pin and the partition's own tree
+     - 2.829
+     - 1.948
+     - 1.440
+
+The earliest sink at every corner is the average memory ``u_merger.u_avg_qi``, so the minimum needs no
+correction, and at slow and typ the latest sink is a top register. On run 023's final top the corrected views
+differ from run 023's hand-off only in the fast maximum of ``clk``, which becomes 1.440 ns rise and 1.467 ns
+fall. The views written with the drivers' edges give the figures below.
+
+.. list-table:: Clock tree path of ``clk`` in the top's views with the drivers' edges, run 023's final top (rise, ns)
+   :header-rows: 1
+
+   * - corner
+     - minimum
+     - maximum as written by OpenSTA
+     - maximum in the view
+   * - slow
+     - 1.872
+     - 3.198
+     - 3.198
+   * - typ
+     - 1.182
+     - 2.039
+     - 2.039
+   * - fast
+     - 0.814
+     - 0.560
+     - 1.452
+
+Run 023's hand-off still holds the uncorrected fast view, so a chip built on that hand-off should take 1.440 ns
+as the fast maximum.
 
 Port budgets
 ------------
@@ -513,8 +559,8 @@ Not checked
 - ``make check-handoff-timing`` fails on run 023's hand-off at slow, with seven figures up to 10 ps beyond its
   50 ps bound (above). The views written with the drivers' edges passed it on run 023's databases, but no sign-off
   has run on them yet.
-- The top's fast timing model gives a maximum clock tree path below its minimum (section Clocks); the cause was not
-  found.
+- The corrected clock tree paths (section Clocks) were written from run 023's databases only. No hand-off or
+  sign-off has used them yet.
 - No chip-level run used these views: no placement of the LEF, no connection of the supply straps, and no DRC or LVS
   of a chip around the GDS.
 - The chip's clock tree, its edges at ``clk`` and ``apb_clk``, and its IR drop up to the strap ends are not

@@ -67,7 +67,9 @@ Open items:
   with the edges of the SDC's driving cells; on run 023's databases every figure then lies within the bound (worst
   0.047 ns), and the top's flow on the new partition views read +0.047 ns at global route against −0.005 ns
   (integration notes, section Timing models against the routed levels; run 023 record). No sign-off has run with
-  them yet. The top's fast timing model gives a maximum clock tree path below its minimum; the cause was not found.
+  them yet. Run 023's fast view of the top gives a maximum clock tree path below its minimum, because OpenSTA leaves
+  the partitions' own trees out of it. The views now take it from `report_clock_latency` (integration notes, section
+  Clocks).
 - Mutants: the full-counter test (`make check-counter-full`) is a bench of its own, so sign-off's mutant check
   still counts that mutant as a survivor (the bars pass).
 - The top's hold margin at the spectrometer bus inputs is 26 ps beyond the 50 ps uncertainty at fast (78 ps in
