@@ -290,10 +290,12 @@ and on a Liberty group, check attribute or table that it does not know. On run 0
 model's within 0.01 ps, which is the rounding of the written values. The model as written is kept beside the view as
 LEVEL_CORNER.model.lib, and the measured margins as LEVEL_CORNER.derates.tsv.
 
-``make check-view-derates`` runs the step on the partition's slow model and on six copies broken one way each (an
-unknown check type, a check table with axes, a condition on a check, an unknown group, a missing measurement and a
-margin 10 ps off), and fails if it accepts one. With the step's tolerance widened to 1 ns the target failed on the
-copy with the wrong margin.
+``make check-view-derates`` runs the step on the partition's slow model and on nine copies broken one way each (an
+unknown check type, a check table with axes, a condition on a check, an unknown group, a missing measurement, a
+margin 10 ps off, a clock tree path whose delay to the sink pin is 10 ps off, a missing latency and a latency for
+a clock pin that the model does not have), and fails if it accepts one. With the step's tolerance widened to 1 ns
+the target failed on the copy with the wrong margin. The three clock tree copies were seen refused on the
+partition's fast model written from run 023's database, each for its own reason.
 
 The derates add 0.09 to 0.21 ns to the partition's check values at slow (0.04 to 0.09 ns at fast) and 0.02 to
 0.28 ns to the top's (0.01 to 0.12 ns at fast). The top's functional SDC also set its driving cells in the view

@@ -55,34 +55,42 @@ check-handoff-timing:
 
 # VIEW DERATES
 # flow/timing_view.tcl moves each setup and hold value of the written model by
-# the derate that it measured. The step runs here on the partition's model as
-# written, which it must pass, and on copies broken one way each, which it must
-# refuse: a check type it does not know, a check table with axes, a condition
-# on a check, a group it does not know, a missing measurement, and a margin
-# that the measurement does not reproduce.
+# the derate that it measured, and sets each clock tree path to the measured
+# latency. The step runs here on the partition's model as written, which it
+# must pass, and on copies broken one way each, which it must refuse: a check
+# type it does not know, a check table with axes, a condition on a check, a
+# group it does not know, a missing measurement, a margin that the measurement
+# does not reproduce, a clock tree path whose written delay is not the measured
+# delay to the sink pin, a missing latency and a latency of a clock tree path
+# that the model does not have.
 VIEW_DERATES := build/view_derates
 VIEW_DERATE_SOURCE ?= $(FLOW)/$(PART)/$(PART)_slow
 
 .PHONY: check-view-derates
 check-view-derates:
 	@mkdir -p $(VIEW_DERATES)
-	@model=$(VIEW_DERATE_SOURCE).model.lib; derates=$(VIEW_DERATE_SOURCE).derates.tsv; \
-	python3 flow/derate_checks.py --liberty $$model --derates $$derates --out $(VIEW_DERATES)/good.lib || exit 1; \
+	@model=$(VIEW_DERATE_SOURCE).model.lib; derates=$(VIEW_DERATE_SOURCE).derates.tsv; trees=$(VIEW_DERATE_SOURCE).clock_trees.tsv; \
+	python3 flow/derate_checks.py --liberty $$model --derates $$derates --clock-trees $$trees --out $(VIEW_DERATES)/good.lib || exit 1; \
 	sed '0,/timing_type : setup_rising;/s//timing_type : recovery_rising;/' $$model > $(VIEW_DERATES)/type.lib; \
 	sed '0,/rise_constraint(scalar) {/s//rise_constraint(template_1) {/' $$model > $(VIEW_DERATES)/table.lib; \
 	sed '0,/timing_type : hold_rising;/s//timing_type : hold_rising;\n        when : "scan_mode";/' $$model > $(VIEW_DERATES)/when.lib; \
 	sed '0,/      timing() {/s//      internal_power() {\n      }\n      timing() {/' $$model > $(VIEW_DERATES)/group.lib; \
 	sed '2d' $$derates > $(VIEW_DERATES)/missing.tsv; \
 	awk -F'\t' 'BEGIN { OFS = "\t" } NR == 2 { $$5 = sprintf("%.5f", $$5 + 0.01) } { print }' $$derates > $(VIEW_DERATES)/margin.tsv; \
+	awk -F'\t' 'BEGIN { OFS = "\t" } NR == 2 { $$5 = sprintf("%.5f", $$5 + 0.01) } { print }' $$trees > $(VIEW_DERATES)/network.tsv; \
+	sed '2d' $$trees > $(VIEW_DERATES)/no_latency.tsv; \
+	awk -F'\t' 'BEGIN { OFS = "\t" } { print } NR == 2 { $$1 = $$1 "_extra"; print }' $$trees > $(VIEW_DERATES)/extra.tsv; \
 	out=$(VIEW_DERATES); \
-	for broken in $$out/type.lib:$$derates $$out/table.lib:$$derates $$out/when.lib:$$derates $$out/group.lib:$$derates \
-	    $$model:$$out/missing.tsv $$model:$$out/margin.tsv; do \
-	  liberty=$${broken%%:*}; table=$${broken#*:}; \
-	  if python3 flow/derate_checks.py --liberty $$liberty --derates $$table --out $(VIEW_DERATES)/broken.lib; then \
+	for broken in $$out/type.lib:$$derates:$$trees $$out/table.lib:$$derates:$$trees $$out/when.lib:$$derates:$$trees \
+	    $$out/group.lib:$$derates:$$trees $$model:$$out/missing.tsv:$$trees $$model:$$out/margin.tsv:$$trees \
+	    $$model:$$derates:$$out/network.tsv $$model:$$derates:$$out/no_latency.tsv $$model:$$derates:$$out/extra.tsv; do \
+	  liberty=$${broken%%:*}; rest=$${broken#*:}; table=$${rest%%:*}; tree_table=$${rest#*:}; \
+	  if python3 flow/derate_checks.py --liberty $$liberty --derates $$table --clock-trees $$tree_table \
+	      --out $(VIEW_DERATES)/broken.lib; then \
 	    echo "FAIL $$broken: accepted"; exit 1; \
 	  fi; \
 	done; \
-	echo "derate step passes the written model and refuses 6 broken copies"
+	echo "derate step passes the written model and refuses 9 broken copies"
 
 # CLOCK LATENCY
 # Each level's insertion delay at each clock port and corner, on its routed
