@@ -20,6 +20,39 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
   -distance_between_buffers 200
 set_propagated_clock [all_clocks]
 split_clock_fanout
+
+# CLOCK PORT BUFFERS
+# A clock port listed in clock_port_buffers gets a buffer beside its pin, which
+# takes over every load of the port net. The long wire to the tree then sits
+# inside the timing views' arcs, instead of being a lumped pin capacitance
+# that the chip's driver sees in full.
+if {[info exists clock_port_buffers]} {
+  set core [$block getCoreArea]
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  foreach port $clock_port_buffers {
+    set bterm [$block findBTerm $port]
+    set port_net [$bterm getNet]
+    set buffer [odb::dbInst_create $block $master clock_port_buf_$port]
+    set net [odb::dbNet_create $block clock_port_net_$port]
+    $net setSigType CLOCK
+    if {[$port_net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule [$port_net getNonDefaultRule] }
+    set loads [$port_net getITerms]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $net
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax] - [$master getWidth]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax] - [$master getHeight]) / 2}]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $y))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "clock port buffer: %s drives %d loads from (%.2f, %.2f) um" $port [llength $loads] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+}
 estimate_parasitics -placement
 
 # ROOT WIRE

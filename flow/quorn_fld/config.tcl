@@ -61,6 +61,12 @@ set cts_hold_repair 0                  ;# hold is repaired at global route
 # the unbuffered wire. The root buffer's delay read 1.36 ns at global route
 # (0.34 ns in run 019), and hold repair added 2,815 delay cells (1,227).
 set clock_root_repair 0
+# The same wire hung on clk as 0.20 pF of pin capacitance in the top's
+# timing views. A chip's buf_8 drove it lumped in 0.123 ns at slow, against
+# 0.072 ns into the routed wire, and every clk figure of the views came out
+# up to 0.063 ns late. A buffer beside the pin takes the wire ahead of both
+# trees instead, which leaves 0.019 pF on clk.
+set clock_port_buffers {clk}
 set hold_at_endpoints 1                ;# delay cells at hold endpoints, global route
 
 # ECO
