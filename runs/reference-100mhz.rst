@@ -217,6 +217,16 @@ since 2974593. Every timing and power figure of the build log equals the column 
 ``FIGURE sample_rate_msps 400.0``). Their core cycle counts equal those of the table above except
 ``test=reset_core``, 64,225 against 63,179, since the bench's reset runs changed after commit 2974593.
 
+Rebuild in the release runs
+---------------------------
+
+``make -j3 release`` rebuilt the reference from empty build folders twice, at commit 332cbeb (run 024) and at commit
+0321506 (run 025), with ``REFERENCE_THREADS`` at its default of 4. No file under rtl/ or designs/ changed since
+2974593. Both buffered netlists are byte for byte the netlist of the rebuild at 1c6ef05, and every timing and power
+figure equals that rebuild's. All twelve testbench runs passed in both, with the cycle counts of the rebuild at
+1c6ef05 and ``FIGURE sample_rate_msps 400.0`` in ``test=workload``. In run 025 ``make reference`` took 273 s and
+``make reference-sim`` 474 s, beside the level flows.
+
 Buffering before timing
 -----------------------
 
