@@ -4,8 +4,9 @@ Quorn-FLD integration notes
 Quorn-FLD is delivered as one hardened block for IHP SG13G2, ``quorn_fld``, 3,300.96 x 2,475.9 um, with the four
 partitions (``fld_part``) and 18 SRAM macros inside it. The chip instantiates the top alone. The partition's views
 are delivered too, because the top's netlist and GDS refer to them. Ports, registers and frames are in the interface
-specification. Every figure below comes from run 023 (both levels built from a clean checkout of commit 1c6ef05 in
-one ``make -j2 signoff``, both SIGNOFF PASS) unless it names another run.
+specification. Every figure below comes from run 025 (``make -j3 release`` from a clean checkout of commit 0321506,
+both levels SIGNOFF PASS) unless it names another run. Run 024, the same target on commit 332cbeb, built
+byte-identical databases.
 
 Hand-off views
 --------------
@@ -20,7 +21,7 @@ its date line). The database itself must have the sha256 recorded at sign-off. A
 database or a database other than the signed-off one stops the target, and a refused hand-off leaves no folder
 behind.
 
-.. list-table:: Hand-off of run 023 (sha256 abbreviated; build/handoff/manifest.tsv has it whole)
+.. list-table:: Hand-off of run 025 (sha256 abbreviated; build/handoff/manifest.tsv has it whole)
    :header-rows: 1
    :widths: 26 38 14 22
 
@@ -30,62 +31,64 @@ behind.
      - made by
    * - gds/quorn_fld.gds
      - GDS of the top, the partitions' GDS and the kit's cells and macros merged in
-     - b20e22992c09
-     - run 023, 1c6ef05
+     - 4506ead3a275
+     - run 025, 0321506
    * - lef/quorn_fld.lef
      - LEF abstract of the top
      - bb329ae98887
-     - run 023, 1c6ef05
+     - run 025, 0321506 (the same file as run 023's)
    * - netlist/quorn_fld.v
      - final netlist of the top, no filler, partitions as ``fld_part`` instances
-     - df98cc9166a3
-     - run 023, 1c6ef05
+     - 1dcddb64b772
+     - run 025, 0321506
    * - lib/quorn_fld_slow.lib, _typ, _fast
      - Liberty timing model of the top at slow 1.08 V 125 C, typ 1.20 V 25 C, fast 1.32 V −40 C
-     - be618bf8940d, 073b26e0e3aa, 96014b457154
-     - run 023, 1c6ef05
+     - 8d15a6a679b2, 111594d5c8b5, 6bedd98a27be
+     - run 025, 0321506
    * - spef/quorn_fld_slow.spef, _typ, _fast
      - parasitics of the top, scaled 1.12, 1.0 and 0.88 times nominal as sign-off scales them
-     - 5ec1c0de4408, 2e1ef18a7319, 02bc236aed00
-     - run 023, 1c6ef05
+     - 6a025ba91bd5, b94b0d06001a, 965364dec3b2
+     - run 025, 0321506
    * - sdc/quorn_fld.func.sdc, .shift.sdc
      - constraints of the top in functional mode and in scan shift
      - f2b49e5da6cd, 4b9c587716cf
-     - last changed at d900926 and a1caf20, read by the top's sign-off of run 023
+     - last changed at d900926 and a1caf20, read by the top's sign-off of run 025
    * - gds/fld_part.gds
      - GDS of the partition
-     - b726c0ec2b93
-     - run 023, 1c6ef05
+     - aa05391a989a
+     - run 025, 0321506
    * - lef/fld_part.lef
      - LEF abstract of the partition, the one the top was built on
      - 5892570aaed7
-     - run 023, 1c6ef05
+     - run 025, 0321506 (the same file as run 014's)
    * - netlist/fld_part.v
      - final netlist of the partition, no filler
      - 9d48c4338421
-     - run 023, 1c6ef05
+     - run 025, 0321506
    * - lib/fld_part_slow.lib, _typ, _fast
      - Liberty timing model of the partition, the ones the top was built and signed off on
-     - 5d3f1b04d3fc, 524ffe81268f, 3c8b8d76594d
-     - run 023, 1c6ef05
+     - beedd623615e, 9aad96c2c538, 866a1df1cdc7
+     - run 025, 0321506
    * - spef/fld_part_slow.spef, _typ, _fast
      - parasitics of the partition, scaled as above
-     - 3b8bd98e64b0, 9efe67b0595d, 98c0170843ab
-     - run 023, 1c6ef05
+     - c0b326bd4878, 24da5012b863, fedf3723e059
+     - run 025, 0321506
    * - sdc/fld_part.func.sdc, .shift.sdc
      - constraints of the partition
      - 97026f768500, 1b28d39f848a
-     - last changed at 44055ee, read by the partition's sign-off of run 023
+     - last changed at 44055ee, read by the partition's sign-off of run 025
 
 Both sign-offs end in SIGNOFF PASS (build/handoff/signoff.tsv, sign-off 1.6d; database sha256 e4d5d0f014df for the
-partition and 97e952534fa9 for the top). The hand-off also accepts OPEN and writes the verdict into signoff.tsv, so
-that open items would travel with the views. ``make top-abstract`` took 5 min and ``make handoff`` 5 min 31 s, three
-threads, in run 023's build folder after the run. The LEF of the partition is byte for byte the one of run 014: its
-outline, pins and obstructions did not change.
+partition and af35ade60c4d for the top). The partition's database is byte for byte run 023's. Run 024's hand-off
+differs from run 025's only in the time stamps of the GDS records and the date lines of the SPEF files. The hand-off also
+accepts OPEN and writes the verdict into signoff.tsv, so that open items would travel with the views. In run 025
+``make top-abstract`` took 229 s and ``make handoff`` 391 s, three threads, beside other runs. The LEF of the
+partition is byte for byte the one of run 014, and the top's the one of run 023: outlines, pins and obstructions
+did not change.
 
-The timing views of run 023 were written with ideal edges at every input port. Commit a1eb2f3 writes them with the
-edges that the SDC's driving cells give (section Timing models against the routed levels), so the next build's
-Liberty views differ from the ones listed here.
+The Liberty views of run 025 are written with the edges that the SDC's driving cells give at the input ports and
+with each clock tree path from ``report_clock_latency`` (sections Clocks and Timing models against the routed
+levels). Run 023's hand-off had neither.
 
 The SDCs source the sign-off command's sdc.tcl for ``at_mean_arrival``, so they read only where that file is
 installed. A chip team without it must replace each ``{*}$core`` and ``{*}$apb`` with ``-clock`` and the latency in
@@ -114,7 +117,7 @@ the clock pins of the sinks, midway between early and late arrival, measured on 
 hand-off's SPEF and the functional SDC, drivers included (``make handoff-clock-latency``). A partition's registers
 are clocked at its ``clk`` pin's arrival plus its own tree, which its timing view gives as a clock tree path.
 
-.. list-table:: Insertion delay, run 023 (ns; minimum, mean and maximum over the sinks)
+.. list-table:: Insertion delay, run 025 (ns; minimum, mean and maximum over the sinks)
    :header-rows: 1
 
    * - clock, sinks
@@ -122,21 +125,21 @@ are clocked at its ``clk`` pin's arrival plus its own tree, which its timing vie
      - typ
      - fast
    * - ``clk``, 3,927 top registers
-     - 2.723, 2.956, 3.283
-     - 1.735, 1.880, 2.090
-     - 1.197, 1.299, 1.445
+     - 2.744, 2.998, 3.319
+     - 1.731, 1.917, 2.162
+     - 1.196, 1.332, 1.534
    * - ``clk``, 2 average memories
-     - 1.959, 1.969, 1.979
-     - 1.224, 1.235, 1.247
-     - 0.836, 0.846, 0.857
+     - 1.938, 1.940, 1.942
+     - 1.210, 1.212, 1.214
+     - 0.831, 0.833, 0.835
    * - ``clk``, the 4 partitions' ``clk`` pins
-     - 1.012, 1.126, 1.185
-     - 0.688, 0.755, 0.806
-     - 0.499, 0.544, 0.591
+     - 1.028, 1.081, 1.154
+     - 0.695, 0.735, 0.805
+     - 0.505, 0.537, 0.601
    * - partition's own tree (its timing view, min and max clock tree path, rise)
-     - 1.115 to 1.799
-     - 0.735 to 1.220
-     - 0.515 to 0.892
+     - 1.183 to 1.871
+     - 0.771 to 1.260
+     - 0.534 to 0.912
    * - ``clk`` of the partition alone, its 1,965 registers, from its own pin
      - 1.252, 1.479, 1.940
      - 0.808, 0.953, 1.296
@@ -146,9 +149,9 @@ are clocked at its ``clk`` pin's arrival plus its own tree, which its timing vie
      - 0.945, 1.019, 1.054
      - 0.653, 0.703, 0.726
    * - ``apb_clk``, 89 top registers
-     - 0.410, 0.417, 0.422
-     - 0.261, 0.268, 0.273
-     - 0.178, 0.185, 0.191
+     - 0.404, 0.414, 0.421
+     - 0.255, 0.265, 0.271
+     - 0.172, 0.182, 0.188
 
 The average memories are clocked about 1 ns before the top's registers at slow, which gives their read paths time
 and their inputs hold (run 016 record). The partition alone was measured with the SDC's ``sg13g2_buf_8`` driving its
@@ -157,8 +160,8 @@ and their inputs hold (run 016 record). The partition alone was measured with th
 Each timing view gives every clock port a min and max clock tree path, the earliest and latest latency from the
 port to the clock pins inside, timed without derates and without source latency. OpenSTA's
 ``write_timing_model`` chooses those two sinks by their whole latency, which at a block instance includes the
-block's own clock tree path, but writes only the delay to the chosen sink's pin. At fast the latest sink of the
-top is a partition, so run 023's fast view gave ``clk`` a maximum of 0.547 ns (the wire and buffers to
+block's own clock tree path, but writes only the delay to the chosen sink's pin. At fast the latest sink of run
+023's top was a partition, so its fast view gave ``clk`` a maximum of 0.547 ns (the wire and buffers to
 ``u_part1/clk``) against a minimum of 0.796 ns. ``flow/timing_view.tcl`` now takes each value from
 ``report_clock_latency -include_internal_latency`` instead, which adds the partition's tree.
 
@@ -185,30 +188,34 @@ top is a partition, so run 023's fast view gave ``clk`` a maximum of 0.547 ns (t
 The earliest sink at every corner is the average memory ``u_merger.u_avg_qi``, so the minimum needs no
 correction, and at slow and typ the latest sink is a top register. On run 023's final top the corrected views
 differ from run 023's hand-off only in the fast maximum of ``clk``, which becomes 1.440 ns rise and 1.467 ns
-fall. The views written with the drivers' edges give the figures below.
+fall.
 
-.. list-table:: Clock tree path of ``clk`` in the top's views with the drivers' edges, run 023's final top (rise, ns)
+In run 025's top the latest ``clk`` sink is a top register at every corner, and the step set every clock tree path
+to the value that OpenSTA had written (build/flow/quorn_fld/quorn_fld_CORNER.clock_trees.tsv):
+
+.. list-table:: Clock tree paths of the top's views, run 025 (ns, rise / fall)
    :header-rows: 1
 
-   * - corner
-     - minimum
-     - maximum as written by OpenSTA
-     - maximum in the view
-   * - slow
-     - 1.872
-     - 3.198
-     - 3.198
-   * - typ
-     - 1.182
-     - 2.039
-     - 2.039
-   * - fast
-     - 0.814
-     - 0.560
-     - 1.452
-
-Run 023's hand-off still holds the uncorrected fast view, so a chip built on that hand-off should take 1.440 ns
-as the fast maximum.
+   * - clock, path
+     - slow
+     - typ
+     - fast
+   * - ``clk``, minimum
+     - 1.875 / 1.994
+     - 1.180 / 1.278
+     - 0.815 / 0.867
+   * - ``clk``, maximum
+     - 3.255 / 3.396
+     - 2.133 / 2.252
+     - 1.518 / 1.579
+   * - ``apb_clk``, minimum
+     - 0.386 / 0.396
+     - 0.244 / 0.254
+     - 0.165 / 0.171
+   * - ``apb_clk``, maximum
+     - 0.403 / 0.413
+     - 0.260 / 0.270
+     - 0.182 / 0.187
 
 Port budgets
 ------------
@@ -216,22 +223,22 @@ Port budgets
 Every port delay in both levels' SDCs counts from the mean clock arrival at the level's own registers
 (``at_mean_arrival``). Sign-off's sdc.tcl takes every register clock pin of the level except those of block
 instances, so the memories and, at the top, the partitions are left out. It then names as reference pin the
-register whose latency lies nearest that mean at every corner. At the top that mean is 2.956 ns after the edge at
-``clk`` at slow, 1.880 ns at typ and 1.299 ns at fast, and 0.417, 0.268 and 0.185 ns after the edge at ``apb_clk``,
-on the hand-off's SPEF. Sign-off's own extraction gave the same 2.956 ns at slow (run 023, clock check, port
+register whose latency lies nearest that mean at every corner. At the top that mean is 2.998 ns after the edge at
+``clk`` at slow, 1.917 ns at typ and 1.332 ns at fast, and 0.414, 0.265 and 0.182 ns after the edge at ``apb_clk``,
+on the hand-off's SPEF. Sign-off's own extraction gave the same 2.998 ns at slow (run 025, clock check, port
 skew). The partition's budgets count from its own mean, 1.479, 0.953 and 0.655 ns after the edge at its ``clk``
 pin.
 
 A 3.5 ns input budget on ``smp_data`` lets the data arrive up to 3.5 ns after the clock reaches the block's average
-register, which is 6.46 ns after the edge at the pin at slow. A chip whose own launching and capturing flops are
+register, which is 6.50 ns after the edge at the pin at slow. A chip whose own launching and capturing flops are
 clocked at that mean latency sees the budgets as they stand.
 
 The chip sees the top's registers, so this is the reference of the hand-off. Flat timing (``make check-flat-sta``)
 counts its port delays from the same registers, the top's own with the partitions' registers left out, and names
 the reference pin by the same rule. Counted from the mean over every register of the flat netlist instead, which
 lies 0.2 ns earlier at slow, the spectrometer bus inputs read −0.098 ns of hold on run 014; counted from the top's
-registers they read +0.093 ns. In run 023 flat timing counted from the top's registers reads +0.026 ns of hold at
-fast on ``thru_in[231]``, as the top's sign-off does.
+registers they read +0.093 ns. In run 025 flat timing counted from the top's registers reads +0.061 ns of hold at
+fast on ``thru_out[265]``, and the top's sign-off +0.060 ns on the same path.
 
 Behind each sample port the top has one buffer in a strip of its own rows between the die's west edge and the
 partitions, and it drives ``smp_ready`` the same way (run 016). At slow the port, that buffer and its wires take
@@ -429,11 +436,59 @@ the bound at every corner:
      - +0.046
 
 The edges move the clock-to-output figures from early to late, and with them the models' earliest clock-to-output
-delays, which a chip's hold check reads, now lie up to 0.046 ns late at slow: within the bound but on the
-optimistic side for hold. Setting only the clock ports' edges, with ideal data edges, was tried first on the same
-databases and made the input checks worse (top ``scan_in[11]`` setup −0.115 ns, 21 figures over), because the
-data inputs' own edges then no longer offset the clock's. The views with the drivers' edges come from the next
-clean build; run 023's hand-off does not have them.
+delays, which a chip's hold check reads. Setting only the clock ports' edges, with ideal data edges, was tried
+first on the same databases and made the input checks worse (top ``scan_in[11]`` setup −0.115 ns, 21 figures
+over), because the data inputs' own edges then no longer offset the clock's.
+
+Run 025's hand-off is the first written this way from a clean build, and the check fails on it at slow with 14
+figures over the bound, all of the top's ``clk`` domain. The partition's figures lie within 0.030 ns at every
+corner (``cfg_data[1]`` setup at slow) and the top's ``apb_clk`` figures within 0.013 ns. Every ``clk`` figure of
+the top reads the model's clock later than the routed top's, by nearly the same amount in each port group:
+
+.. list-table:: The top's ``clk`` figures, run 025 (ns, model less routed, largest in each port group)
+   :header-rows: 1
+
+   * - port group
+     - slow
+     - typ
+     - fast
+   * - ``prof_*``, clock to output (min)
+     - +0.063 (``prof_data[3]``)
+     - +0.045
+     - +0.029
+   * - ``prof_ready``, input setup
+     - −0.063
+     - −0.045
+     - −0.029
+   * - ``thru_*``, clock to output (min), input setup
+     - +0.063, −0.063
+     - +0.045, −0.045
+     - +0.029, −0.029
+   * - test ports, clock to output (min), input setup
+     - +0.063, −0.061
+     - +0.045, −0.043
+     - +0.029, −0.027
+   * - ``smp_*``, clock to output (min), input setup
+     - +0.054, −0.055
+     - +0.029, −0.029
+     - +0.014, −0.015
+
+The model gives ``clk`` a pin capacitance of 0.2045 pF. Most of it is the port net itself, which runs from the pin
+on the north edge to the head of the register tree's delay chain, 90 um away, and to the root of the memory and
+partition tree at (2,554, 1,323) um, about 1.5 mm away. The chip's driver sees that capacitance lumped, and the
+routed top sees the net's resistance between the driver and most of it. On run 019's top the SDC's
+``sg13g2_buf_8`` took 0.131 ns into the lumped pin against 0.094 ns into the routed net (above), which accounts
+for much of the offset. On run 025's top the same driver takes 0.123 ns into the lumped pin and 0.072 ns into the
+routed net at slow, which makes the model 0.051 ns late on the latest arrival and 0.058 ns on the earliest,
+about nine tenths of the miss. Commit 19c6ad5 puts a clock buffer beside the pin, which leaves the chip's driver
+0.0188 pF and keeps the long wire inside the model's arcs. On a trial build of the top from run 024's placement
+the check passed at every corner, with the top's worst figure at −0.023 ns at slow (run 025 record). No hand-off
+has been made with it yet.
+
+Until the models pass, a chip built on run 025's hand-off should add 65 ps at slow, 45 ps at typ and 30 ps at fast
+to the top's ``clk`` input setup requirements and take as much off its earliest ``clk`` clock-to-output delays, or
+time the block from its netlist and SPEF. The top's ``apb_clk`` figures and the partition's need no more than the
+50 ps that the chip's hold uncertainty already adds.
 
 The check also stops on a view that it cannot read. A copy of the hand-off with the partition's slow Liberty cut
 short ended the model session with ``[ERROR STA-0164] ... line 729, syntax error`` and the check with
@@ -441,18 +496,13 @@ short ended the model session with ``[ERROR STA-0164] ... line 729, syntax error
 derates out of both sessions and must then be run on a hand-off made from the models as written
 (LEVEL_CORNER.model.lib), because the views' check values carry the derates.
 
-With run 023's hand-off, the chip should keep 60 ps in hand at slow on the top's input setup requirements and
-clock-to-output delays, and the top on the partition's clock-to-output delays, or time the block from its netlist
-and SPEF. With the views of the next build, 50 ps at slow covers every figure measured here, hold on the models'
-earliest clock-to-output delays among them.
-
 Ports and layers
 ----------------
 
 The ports lie on all four edges, placed by flow/quorn_fld/pins.tcl at a minimum distance of two tracks. Shapes are
 0.72 x 0.2 um on the west and east edges and 0.2 x 0.72 um on the north and south edges.
 
-.. list-table:: Port sides of the final top (6_final.def, run 023)
+.. list-table:: Port sides of the final top (6_final.def, run 023; run 025's LEF is the same file)
    :header-rows: 1
 
    * - edge
@@ -493,8 +543,8 @@ whole outline, so the chip routes nothing over the block and reaches the signal 
 gives no halo. The partitions' supply pins are their TopMetal1 straps, onto which the top's TopMetal2 straps drop.
 
 The static IR-drop limit of 3% per rail is shared as 1.5% for the partition and 1.5% for the top, because the
-drops of the two levels add. Sign-off measured 0.062% on VDD and 0.052% on VSS at the top (0.745 mV and 0.629 mV,
-152.9 mW on the workload with the partitions) and 0.038% and 0.047% in the partition (run 023), with the supply
+drops of the two levels add. Sign-off measured 0.067% on VDD and 0.056% on VSS at the top (0.809 mV and 0.676 mV,
+153.2 mW on the workload with the partitions) and 0.038% and 0.047% in the partition (run 025), with the supply
 ideal at the block's pins. Run 014 had measured 0.143% and 0.117% at the top. The drop in the chip's
 grid up to the strap ends is the chip's and comes on top.
 
@@ -532,7 +582,7 @@ Test
 both clocks run at 25 MHz. With ``scan_mode`` high the reset synchronizers pass their raw reset and the memory
 enables are held low. The memories are not tested by scan, and their BIST inputs are tied inactive.
 
-.. list-table:: Scan chains of run 023 (lengths from the floorplan check of the placed levels; the scan shift check passed on the final databases)
+.. list-table:: Scan chains of run 025 (lengths from the floorplan check of the placed levels; the scan shift check passed on the final databases)
    :header-rows: 1
 
    * - chains
@@ -558,11 +608,8 @@ clocks with ``scan_mode`` high, and no capture mode is constrained.
 Not checked
 -----------
 
-- ``make check-handoff-timing`` fails on run 023's hand-off at slow, with seven figures up to 10 ps beyond its
-  50 ps bound (above). The views written with the drivers' edges passed it on run 023's databases, but no sign-off
-  has run on them yet.
-- The corrected clock tree paths (section Clocks) were written from run 023's databases only. No hand-off or
-  sign-off has used them yet.
+- ``make check-handoff-timing`` fails on run 025's hand-off at slow: the top's ``clk`` figures lie up to 13 ps
+  beyond its 50 ps bound (section Timing models against the routed levels).
 - No chip-level run used these views: no placement of the LEF, no connection of the supply straps, and no DRC or LVS
   of a chip around the GDS.
 - The chip's clock tree, its edges at ``clk`` and ``apb_clk``, and its IR drop up to the strap ends are not

@@ -316,6 +316,42 @@ with each corner in a session of its own. Cell area leaves out the macros and th
      - 0
      - 0 (sign-off)
      - 519,818
+   * - 024
+     - fld_part
+     - make release from a clean checkout of 332cbeb, SIGNOFF PASS with --record and --release, the same database as run 023
+     - +0.079
+     - 0
+     - +0.081 / +0.068
+     - 0
+     - 0 (sign-off)
+     - 347,296
+   * - 024
+     - quorn_fld
+     - make release from a clean checkout of 332cbeb, SIGNOFF PASS with --record and --release, every own check passes, the hand-off timing check fails at slow (+0.063 ns against 0.050 ns)
+     - +0.087
+     - 0
+     - +0.224 / +0.060
+     - 0
+     - 0 (sign-off)
+     - 524,051
+   * - 025
+     - fld_part
+     - make release from a clean checkout of 0321506, SIGNOFF PASS with --record and --release, the same database as run 023
+     - +0.079
+     - 0
+     - +0.081 / +0.068
+     - 0
+     - 0 (sign-off)
+     - 347,296
+   * - 025
+     - quorn_fld
+     - make release from a clean checkout of 0321506, SIGNOFF PASS with --record and --release, every own check passes, the hand-off timing check fails at slow (+0.063 ns against 0.050 ns)
+     - +0.087
+     - 0
+     - +0.224 / +0.060
+     - 0
+     - 0 (sign-off)
+     - 524,051
 
 Records: ``001-first-synthesis.rst``, ``002-test-inputs-at-placement.rst``, ``003-top-port-buffers.rst``,
 ``004-placed-levels.rst``, ``008-outline-at-rtl-freeze.rst``, ``009-partition-congestion.rst``,
@@ -323,7 +359,8 @@ Records: ``001-first-synthesis.rst``, ``002-test-inputs-at-placement.rst``, ``00
 ``013-eco-stage-and-signoff-timing.rst``, ``014-clean-build-and-signoff.rst``,
 ``015-same-word-assertion-after-reset.rst``, ``016-sample-strip-early-memory-clocks-and-eco-mend.rst``,
 ``017-make-signoff-from-a-clean-checkout.rst``, ``018-signoff-of-the-mended-layouts.rst``,
-``019-wire-limit-endpoint-hold-and-make-signoff.rst``, ``020-scaled-estimates-pin-budget-and-clock-root.rst`` and ``023-make-signoff-both-levels-pass.rst``. Records 005, 006 and
+``019-wire-limit-endpoint-hold-and-make-signoff.rst``, ``020-scaled-estimates-pin-budget-and-clock-root.rst``, ``023-make-signoff-both-levels-pass.rst``,
+``024-release-run-of-332cbeb.rst`` and ``025-release-run-of-0321506.rst``. Records 005, 006 and
 007 cover the scan and unknown-output checks, the flat timing and TopMetal2 checks, and the channel-table size. The
 placed levels are in ``fld_part-place.png`` and ``quorn_fld-place.png``, with cells in blue, macros in grey, and the
 areas closed to cells (macros, partitions, halos and channels) hatched. The routed levels are ``fld_part-route.png``
@@ -332,4 +369,4 @@ congestion maps at global route (``fld_part-groute-congestion.png`` and ``quorn_
 from white through yellow to red, with overflow in black. The macros and partitions read as full there, because
 their lower layers are blocked. The pictures of the routed levels, both congestion maps and the
 small pictures (``quorn_fld-route-small.png``, ``fld_part-route-small.png``, drawn by scripts/layout_image.py at
-800 pixels wide) are of run 023, and the others of run 014.
+800 pixels wide) are of run 025, and the others of run 014.

@@ -11,71 +11,76 @@ spectrometer's 288-bit bus through two register stages.
 
 ## Status
 
-The block is **signed off at both levels**. Run 023, one `make -j2 signoff` from a clean checkout of commit
-1c6ef05 into an empty build folder (3 h 7 min), gave `SIGNOFF PASS` for `fld_part` (28 checks) and for
-`quorn_fld` (30 checks), and every own check of the target passed (runs/023-make-signoff-both-levels-pass.rst). After
-the run, `signoff run --release` on the same build also gave SIGNOFF PASS at both levels (29 and 31 checks). The
-figures below come from that run unless a row names another. Release 1.0 is **not made yet**: it needs a
-second clean build of the release commit, `make -j3 release` (`make signoff`, the release bars of `signoff`, the
-hand-off and the sky130 reference), which has not run. The RTL is frozen at commit
-216dc6b, apart from the memory wrapper's simulation-only reset input of run 015.
+The block is **signed off at both levels**, and release 1.0 is **not made**. Run 025, `make -j3 release` from a
+clean checkout of commit 0321506 into an empty build folder, gave `SIGNOFF PASS` for `fld_part` and `quorn_fld`
+with `--record` (28 and 30 checks) and again with `--release` (29 and 31 checks). Every own check passed, the
+hand-off was collected from the signed-off databases, and the sky130 reference netlist passed all 12 bench runs.
+One step failed, so the target failed. `make check-handoff-timing` finds the top's timing model at slow up to
+0.063 ns away from the routed top in the `clk` domain, against its 50 ps bound (runs/025-release-run-of-0321506.rst).
+Run 024, the same target on commit 332cbeb, built the same databases and failed on the same step. The figures
+below come from run 025 unless a row names another. The RTL is frozen at commit 216dc6b, apart from the memory
+wrapper's simulation-only reset input of run 015.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| partition setup at slow 1.08 V 125 C | 8.695 ns, 260 ps uncertainty, 5% OCV | +0.079 ns | run 023, partition sign-off |
-| partition hold at slow, typical and fast | 50 ps uncertainty | +0.068 ns (fast) | run 023, partition sign-off |
-| top setup at slow 1.08 V 125 C | 8.695 ns, 260 ps uncertainty, 5% OCV | +0.231 ns (`u_merger.swapped[0]` into an output-queue clock gate) | run 023, top sign-off |
-| top hold at slow, typical and fast | 50 ps uncertainty | +0.026 ns (fast, `thru_in[231]` into `u_thru.stage1`) | run 023, top sign-off |
-| slew, capacitance, fanout, clock slew and port skew | Liberty limits, specification's clock limits | pass at both levels | run 023, sign-off |
-| IR drop per rail | 1.5% in the partition, 1.5% in the top | 0.047% / 0.038% (partition VSS / VDD), 0.052% / 0.062% (top) | run 023, sign-off |
-| DRC, LVS, antennas, routing | clean | pass at both levels (SRAMs as the kit's black boxes) | run 023, sign-off |
-| power on the workload at typical | | 26.95 mW a partition, 152.9 mW the top with its partitions | run 023, sign-off |
-| sample ports | a buffer between every port and the logic | all 160, in a strip of top rows | run 023, floorplan check |
-| flat timing of the whole block | met at slow and fast in both modes | pass: setup +0.079 ns (slow, inside `u_part1`), hold +0.026 ns (fast, `thru_in[231]`) | run 023, `make check-flat-sta` |
-| cross-level clocks | boundary skew as specified | pass | run 023, `make check-clock-levels` |
-| scan shift through every chain | all chains | 21 top and 4 partition chains pass | run 023, `make check-scan` |
-| TopMetal2 spacing (TM2.bR) in the final GDS | none under 5 um | 0 violations | run 023, `make check-tm2` |
-| sustained sample rate | 455 MS/s or more | 460 MS/s | run 023, bench run `test=workload` |
-| coverage | 90% of lines and branches | partition 100% / 100%, top 100% / 99.6% | run 023 |
-| mutants | 26 of 30 and 14 of 20 | partition 29 and 18, top 27 and 17 | run 023 |
+| partition setup at slow 1.08 V 125 C | 8.695 ns, 260 ps uncertainty, 5% OCV | +0.079 ns | run 025, partition sign-off |
+| partition hold at slow, typical and fast | 50 ps uncertainty | +0.068 ns (fast) | run 025, partition sign-off |
+| top setup at slow 1.08 V 125 C | 8.695 ns, 260 ps uncertainty, 5% OCV | +0.087 ns (`scan_in[12]` into partition 3) | run 025, top sign-off |
+| top hold at slow, typical and fast | 50 ps uncertainty | +0.060 ns (fast, `u_thru.stage2[265]` to `thru_out[265]`) | run 025, top sign-off |
+| slew, capacitance, fanout, clock slew and port skew | Liberty limits, specification's clock limits | pass at both levels | run 025, sign-off |
+| IR drop per rail | 1.5% in the partition, 1.5% in the top | 0.047% / 0.038% (partition VSS / VDD), 0.056% / 0.067% (top) | run 025, sign-off |
+| DRC, LVS, antennas, routing | clean | pass at both levels (SRAMs as the kit's black boxes) | run 025, sign-off |
+| power on the workload at typical | | 26.95 mW a partition, 153.2 mW the top with its partitions | run 025, sign-off |
+| sample ports | a buffer between every port and the logic | all 160, in a strip of top rows | run 025, floorplan check |
+| flat timing of the whole block | met at slow and fast in both modes | pass: setup +0.079 ns (slow, inside `u_part2`), hold +0.061 ns (fast, `thru_out[265]`) | run 025, `make check-flat-sta` |
+| cross-level clocks | boundary skew as specified | pass | run 025, `make check-clock-levels` |
+| scan shift through every chain | all chains | 21 top and 4 partition chains pass | run 025, `make check-scan` |
+| TopMetal2 spacing (TM2.bR) in the final GDS | none under 5 um | 0 violations | run 025, `make check-tm2` |
+| sustained sample rate | 455 MS/s or more | 460 MS/s | run 025, bench run `test=workload` |
+| coverage | 90% of lines and branches | partition 100% / 100%, top 100% / 99.6% | run 025 |
+| mutants | 26 of 30 and 14 of 20 | partition 29 and 18, top 27 and 17 | run 025 |
 | partition cells at synthesis | planned 17,500 | 17,554 at `CHANS` = 8 | runs/007-channel-table-size.rst |
-| outline | rectangular, near 4:3 | 3,300.96 x 2,475.9 um die (4:3), 3,260.64 x 2,438.1 um core | run 023, sign-off goals |
-| flat utilization at the floorplan | 52% | 52.05% | run 023, floorplan check |
-| channels between partitions | at most 40 um | 37.8 um | run 023, floorplan check |
-| detailed routing of the top | | 52 min, three antenna rounds (83, 6 and 1 nets) | run 023 |
-| sky130 reference at 100 MHz | netlist passes the top testbench | 12 of 12 runs pass, rebuilt at commit 1c6ef05; meets tt and ff, misses ss by 3.66 ns; 139 mW at tt with a default activity (estimate) | runs/reference-100mhz.rst |
+| outline | rectangular, near 4:3 | 3,300.96 x 2,475.9 um die (4:3), 3,260.64 x 2,438.1 um core | run 025, sign-off goals |
+| flat utilization at the floorplan | 52% | 52.05% | run 025, floorplan check |
+| channels between partitions | at most 40 um | 37.8 um | run 025, floorplan check |
+| hand-off views | from the signed-off databases | 22 views, `make handoff` passes | run 025 |
+| hand-off timing models against the routed levels | within 50 ps (own bound) | **fails**: top +0.063 ns at slow, +0.045 ns at typ, +0.029 ns at fast; partition within 0.030 ns | run 025, `make check-handoff-timing` |
+| detailed routing of the top | | 47 min, three antenna rounds (105, 3 and 2 nets), the last net mended by the ECO | run 025 |
+| sky130 reference at 100 MHz | netlist passes the top testbench | 12 of 12 runs pass; meets tt and ff, misses ss by 3.66 ns; 139 mW at tt with a default activity (estimate) | run 025, runs/reference-100mhz.rst |
+
+Open items:
+
+- Release 1.0 waits for the hand-off timing check. Every `clk` figure of the top's model lies late by about the
+  same amount, 0.056 to 0.063 ns at slow, while its `apb_clk` figures and the partition's lie within 0.030 ns.
+  The model gives `clk` a pin capacitance of 0.2045 pF, the long net from the pin to the root of the memory and
+  partition tree, which the chip's driver sees lumped but the routed top sees through the net's resistance. Two
+  attempts on the models came near or within the bound on older databases: check arcs with the SDC's derates and
+  views without the SDC's drivers (run 019, worst 7 ps over), then views with the drivers' edges (a1eb2f3, worst
+  0.047 ns on run 023's databases).
+  The third attempt removes the cause: commit 19c6ad5 buffers `clk` beside its pin, which leaves the chip's driver
+  0.0188 pF. A trial from run 024's placement to GDS passed the check at every corner (worst 0.023 ns at slow) and
+  ended at +0.073 ns of setup in the flow's own timing; no sign-off ran on it in full (run 025 record). Release 1.0
+  needs a clean `make -j3 release` of a commit with the fix. Until then a chip built on run 025's hand-off should
+  keep 65 ps in hand at slow on the top's `clk` figures (integration notes, section Timing models against the
+  routed levels).
+- Mutants: the full-counter test (`make check-counter-full`) is a bench of its own, so sign-off's mutant check
+  still counts that mutant as a survivor (the bars pass).
+- The flow's extraction is OpenROAD's with the kit's nominal rules, scaled as `signoff` scales it; no other
+  extractor was compared. Scan shift is simulated without delays.
 
 What closed the top, each step measured on its own run (records 019 to 023):
 
 - The estimates before routing use wire and layer values fitted to each level's own routed extraction
-  (scripts/rc_correlation), with each corner's own extraction factor. The top's detailed route now reads
-  +0.194 ns against −0.005 ns at global route, where run 020 lost 0.66 ns there.
+  (scripts/rc_correlation), with each corner's own extraction factor.
 - The top's clock root wire is left as the tree builder balanced it (run 021).
 - The partition counts on 0.5 ns of minimum input delay at `rst_n` and the scan inputs, which the top provides
   from its north edge, instead of putting 1.3 ns of delay cells behind them (run 020).
-- The timing views add the SDC's derates to their setup and hold values, and the top's view is written without
-  the SDC's drivers (integration notes, section Timing models against the routed levels).
+- The timing views add the SDC's derates to their setup and hold values, are written without the SDC's drivers
+  but with their edges, and take each clock tree path from `report_clock_latency`, because OpenSTA's model writer
+  leaves a partition's own tree out of it (integration notes, sections Clocks and Timing models against the routed
+  levels).
 - The bank clock-gate mutant is proved equivalent under the merger's drain rule, and the rule itself is proved on
   the top's run control, framer, merger and a whole partition (`make check-mutant-proofs`).
-
-Open items:
-
-- Release 1.0: a clean `make -j3 release` of the release commit. Commits a1eb2f3 and later change the timing views, so the top is rebuilt on new partition views there; run 023 predates them.
-- `make check-handoff-timing` on run 023's hand-off fails at slow: seven figures lie up to 10 ps beyond its 50 ps
-  bound, the models' clock-to-output delays up to 0.060 ns early and one setup requirement (`scan_in[11]`) 0.052 ns
-  small; typical and fast pass. Those views were written with ideal edges at the ports. Commit a1eb2f3 writes them
-  with the edges of the SDC's driving cells; on run 023's databases every figure then lies within the bound (worst
-  0.047 ns), and the top's flow on the new partition views read +0.047 ns at global route against −0.005 ns
-  (integration notes, section Timing models against the routed levels; run 023 record). No sign-off has run with
-  them yet. Run 023's fast view of the top gives a maximum clock tree path below its minimum, because OpenSTA leaves
-  the partitions' own trees out of it. The views now take it from `report_clock_latency` (integration notes, section
-  Clocks).
-- Mutants: the full-counter test (`make check-counter-full`) is a bench of its own, so sign-off's mutant check
-  still counts that mutant as a survivor (the bars pass).
-- The top's hold margin at the spectrometer bus inputs is 26 ps beyond the 50 ps uncertainty at fast (78 ps in
-  run 020).
-- The flow's extraction is OpenROAD's with the kit's nominal rules, scaled as `signoff` scales it; no other
-  extractor was compared. Scan shift is simulated without delays.
 
 ## Tools
 
@@ -95,8 +100,8 @@ KLayout, SymbiYosys with Yices (the mutant proofs), Python 3 with NumPy, and the
 | `make handoff` | every signed-off view of both levels in build/handoff with a manifest; fails on a view not from the signed-off database |
 | `make check-handoff-timing`, `make handoff-clock-latency` | the hand-off's timing models against the routed levels per port group; each level's clock insertion delay |
 | `make check-port-table` | every memory and clock-gate wrapper of the sky130 reference against the final netlists |
-| `make -j2 signoff` | both levels from the RTL to GDS, `signoff run --record` on each, then every own check; fails unless both give SIGNOFF PASS and every check passes (run 023: both PASS, every check passes) |
-| `make -j3 release` | the release run: `make signoff`, then `signoff run --release` on both levels, the top's views and the hand-off with its timing check and clock latency, and the sky130 reference with its bench runs and the port table; fails unless every step passes (not yet run) |
+| `make -j2 signoff` | both levels from the RTL to GDS, `signoff run --record` on each, then every own check; fails unless both give SIGNOFF PASS and every check passes (runs 023 to 025: both PASS, every check passes) |
+| `make -j3 release` | the release run: `make signoff`, then `signoff run --release` on both levels, the top's views and the hand-off with its timing check and clock latency, and the sky130 reference with its bench runs and the port table; fails unless every step passes (runs 024 and 025: only the hand-off timing check failed) |
 | `make check-floorplan-part`, `make check-floorplan-top` | floorplan and scan targets of a placed level |
 | `make check-scan`, `make check-x` | scan shift through every chain, four-state run of the RTL |
 | `make check-collision`, `make check-mutant-proofs` | the same-word assertion firing on a copy with the loop's forwarding broken; equivalence proofs of surviving mutants and the drain rule that one of them needs |
