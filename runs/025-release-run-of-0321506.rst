@@ -41,7 +41,7 @@ Repeat of run 024
 
 The final databases of both levels are byte for byte run 024's (sha256 e4d5d0f014df for the partition, the one of
 run 023 too, and af35ade60c4d for the top), and so are the synthesized netlists, the partition's timing views
-and the top's, and the sky130 reference netlist. Every sign-off figure, every stage figure of the flows and every
+and the top's, and the sky130 reference netlist. Every sign-off figure but the RTL simulation time, every stage figure of the flows and every
 figure of the own checks equals run 024's, so that record's tables and worst paths stand for this run. The
 hand-off differs from run 024's only in the time stamps of the GDS records and the date lines of the SPEF files.
 runs/signoff.csv is written from this run; its figures equal run 024's.
@@ -142,7 +142,7 @@ The trial's check printed ``every port within 0.05 ns of the routed level``. The
 against the memories' moved by 9 ps. The ECO ended 0.108 ns lower than in run 024 in the flow's own timing.
 
 A full ``signoff run signoff/quorn_fld.toml`` on the trial's top (its own --out) ran for 54 min and was stopped
-during DRC to keep the session's landing time, so it gave no verdict. Until then it had passed 26 checks, among
+during DRC for lack of time, so it gave no verdict. Until then it had passed 26 checks, among
 them slack (setup +0.073 ns at slow, hold +0.084 ns at fast), electrical, clocks, sdc, routing, antenna, ir,
 power, equiv, gatesim, coverage and mutants. LVS ended in an error that comes from the trial's build folder,
 which held no sign-off report of the partition::
