@@ -352,6 +352,24 @@ with each corner in a session of its own. Cell area leaves out the macros and th
      - 0
      - 0 (sign-off)
      - 524,051
+   * - 026
+     - fld_part
+     - make release from a clean checkout of 3f385f3 (release 1.0), SIGNOFF PASS with --record and --release, the same database as run 023
+     - +0.079
+     - 0
+     - +0.081 / +0.068
+     - 0
+     - 0 (sign-off)
+     - 347,296
+   * - 026
+     - quorn_fld
+     - make release from a clean checkout of 3f385f3 (release 1.0), SIGNOFF PASS with --record and --release, every step passes, the hand-off timing models within 0.030 ns of the routed levels
+     - +0.073
+     - 0
+     - +0.272 / +0.084
+     - 0
+     - 0 (sign-off)
+     - 522,955
 
 Records: ``001-first-synthesis.rst``, ``002-test-inputs-at-placement.rst``, ``003-top-port-buffers.rst``,
 ``004-placed-levels.rst``, ``008-outline-at-rtl-freeze.rst``, ``009-partition-congestion.rst``,
@@ -360,7 +378,8 @@ Records: ``001-first-synthesis.rst``, ``002-test-inputs-at-placement.rst``, ``00
 ``015-same-word-assertion-after-reset.rst``, ``016-sample-strip-early-memory-clocks-and-eco-mend.rst``,
 ``017-make-signoff-from-a-clean-checkout.rst``, ``018-signoff-of-the-mended-layouts.rst``,
 ``019-wire-limit-endpoint-hold-and-make-signoff.rst``, ``020-scaled-estimates-pin-budget-and-clock-root.rst``, ``023-make-signoff-both-levels-pass.rst``,
-``024-release-run-of-332cbeb.rst`` and ``025-release-run-of-0321506.rst``. Records 005, 006 and
+``024-release-run-of-332cbeb.rst``, ``025-release-run-of-0321506.rst`` and
+``026-release-1.0-run-of-3f385f3.rst``. Records 005, 006 and
 007 cover the scan and unknown-output checks, the flat timing and TopMetal2 checks, and the channel-table size. The
 placed levels are in ``fld_part-place.png`` and ``quorn_fld-place.png``, with cells in blue, macros in grey, and the
 areas closed to cells (macros, partitions, halos and channels) hatched. The routed levels are ``fld_part-route.png``
@@ -369,4 +388,5 @@ congestion maps at global route (``fld_part-groute-congestion.png`` and ``quorn_
 from white through yellow to red, with overflow in black. The macros and partitions read as full there, because
 their lower layers are blocked. The pictures of the routed levels, both congestion maps and the
 small pictures (``quorn_fld-route-small.png``, ``fld_part-route-small.png``, drawn by scripts/layout_image.py at
-800 pixels wide) are of run 025, and the others of run 014.
+800 pixels wide) are of run 026, the partition's drawn from run 025's database, which run 026 built again byte for
+byte. The others are of run 014.

@@ -220,12 +220,12 @@ since 2974593. Every timing and power figure of the build log equals the column 
 Rebuild in the release runs
 ---------------------------
 
-``make -j3 release`` rebuilt the reference from empty build folders twice, at commit 332cbeb (run 024) and at commit
-0321506 (run 025), with ``REFERENCE_THREADS`` at its default of 4. No file under rtl/ or designs/ changed since
-2974593. Both buffered netlists are byte for byte the netlist of the rebuild at 1c6ef05, and every timing and power
-figure equals that rebuild's. All twelve testbench runs passed in both, with the cycle counts of the rebuild at
-1c6ef05 and ``FIGURE sample_rate_msps 400.0`` in ``test=workload``. In run 025 ``make reference`` took 273 s and
-``make reference-sim`` 474 s, beside the level flows.
+``make -j3 release`` rebuilt the reference from empty build folders three times, at commit 332cbeb (run 024), at
+commit 0321506 (run 025) and at commit 3f385f3 (run 026, release 1.0), with ``REFERENCE_THREADS`` at its default of
+4. No file under rtl/ or designs/ changed since 2974593. Every buffered netlist is byte for byte the netlist of the
+rebuild at 1c6ef05, and every timing and power figure equals that rebuild's. All twelve testbench runs passed in
+each, with the cycle counts of the rebuild at 1c6ef05 and ``FIGURE sample_rate_msps 400.0`` in ``test=workload``.
+In run 026 ``make reference`` took 225 s and ``make reference-sim`` 540 s, beside the level flows.
 
 Buffering before timing
 -----------------------

@@ -17,16 +17,16 @@ fld_part,wire_length_um,1.19441e+06
 quorn_fld,bench_cycles,14650
 quorn_fld,bench_sample_rate_msps,460
 quorn_fld,bench_window_cycles,8704
-quorn_fld,cell_area_um2,524051
+quorn_fld,cell_area_um2,522955
 quorn_fld,core_area_um2,7.94977e+06
 quorn_fld,die_area_um2,8.17285e+06
 quorn_fld,excepted_endpoints,318
 quorn_fld,exceptions,14
-quorn_fld,hold_slack_ns,0.060139
+quorn_fld,hold_slack_ns,0.084006
 quorn_fld,max_delays_ns,66.085
 quorn_fld,period_ns,8.695
-quorn_fld,power_mw,153.194
-quorn_fld,setup_slack_ns,0.086512
+quorn_fld,power_mw,153.122
+quorn_fld,setup_slack_ns,0.07292
 quorn_fld,synth_cells,14017
 quorn_fld,timed_endpoints,20348
-quorn_fld,wire_length_um,2.83857e+06
+quorn_fld,wire_length_um,2.83384e+06
