@@ -4,9 +4,9 @@ Quorn-FLD integration notes
 Quorn-FLD is delivered as one hardened block for IHP SG13G2, ``quorn_fld``, 3,300.96 x 2,475.9 um, with the four
 partitions (``fld_part``) and 18 SRAM macros inside it. The chip instantiates the top alone. The partition's views
 are delivered too, because the top's netlist and GDS refer to them. Ports, registers and frames are in the interface
-specification. Every figure below comes from run 025 (``make -j3 release`` from a clean checkout of commit 0321506,
-both levels SIGNOFF PASS) unless it names another run. Run 024, the same target on commit 332cbeb, built
-byte-identical databases.
+specification. The views are those of release 1.0, and every figure below comes from its run, run 026
+(``make -j3 release`` from a clean checkout of commit 3f385f3, both levels SIGNOFF PASS, every step passed) unless
+it names another run.
 
 Hand-off views
 --------------
@@ -21,7 +21,7 @@ its date line). The database itself must have the sha256 recorded at sign-off. A
 database or a database other than the signed-off one stops the target, and a refused hand-off leaves no folder
 behind.
 
-.. list-table:: Hand-off of run 025 (sha256 abbreviated; build/handoff/manifest.tsv has it whole)
+.. list-table:: Hand-off of run 026 (sha256 abbreviated; build/handoff/manifest.tsv has it whole)
    :header-rows: 1
    :widths: 26 38 14 22
 
@@ -31,62 +31,62 @@ behind.
      - made by
    * - gds/quorn_fld.gds
      - GDS of the top, the partitions' GDS and the kit's cells and macros merged in
-     - 4506ead3a275
-     - run 025, 0321506
+     - 1885d14b5c65
+     - run 026, 3f385f3
    * - lef/quorn_fld.lef
      - LEF abstract of the top
      - bb329ae98887
-     - run 025, 0321506 (the same file as run 023's)
+     - run 026, 3f385f3 (the same file as run 023's)
    * - netlist/quorn_fld.v
      - final netlist of the top, no filler, partitions as ``fld_part`` instances
-     - 1dcddb64b772
-     - run 025, 0321506
+     - 7f7004ca0806
+     - run 026, 3f385f3
    * - lib/quorn_fld_slow.lib, _typ, _fast
      - Liberty timing model of the top at slow 1.08 V 125 C, typ 1.20 V 25 C, fast 1.32 V −40 C
-     - 8d15a6a679b2, 111594d5c8b5, 6bedd98a27be
-     - run 025, 0321506
+     - fc79f695a2e2, b5e9de902d4c, d8969dae8fb6
+     - run 026, 3f385f3
    * - spef/quorn_fld_slow.spef, _typ, _fast
      - parasitics of the top, scaled 1.12, 1.0 and 0.88 times nominal as sign-off scales them
-     - 6a025ba91bd5, b94b0d06001a, 965364dec3b2
-     - run 025, 0321506
+     - 76c08c91385a, dc77fef2224c, 120dbca82f9f
+     - run 026, 3f385f3
    * - sdc/quorn_fld.func.sdc, .shift.sdc
      - constraints of the top in functional mode and in scan shift
      - f2b49e5da6cd, 4b9c587716cf
-     - last changed at d900926 and a1caf20, read by the top's sign-off of run 025
+     - last changed at d900926 and a1caf20, read by the top's sign-off of run 026
    * - gds/fld_part.gds
      - GDS of the partition
-     - aa05391a989a
-     - run 025, 0321506
+     - fca6da587bb8
+     - run 026, 3f385f3
    * - lef/fld_part.lef
      - LEF abstract of the partition, the one the top was built on
      - 5892570aaed7
-     - run 025, 0321506 (the same file as run 014's)
+     - run 026, 3f385f3 (the same file as run 014's)
    * - netlist/fld_part.v
      - final netlist of the partition, no filler
      - 9d48c4338421
-     - run 025, 0321506
+     - run 026, 3f385f3 (the same file as run 025's)
    * - lib/fld_part_slow.lib, _typ, _fast
      - Liberty timing model of the partition, the ones the top was built and signed off on
      - beedd623615e, 9aad96c2c538, 866a1df1cdc7
-     - run 025, 0321506
+     - run 026, 3f385f3 (the same files as run 025's)
    * - spef/fld_part_slow.spef, _typ, _fast
      - parasitics of the partition, scaled as above
-     - c0b326bd4878, 24da5012b863, fedf3723e059
-     - run 025, 0321506
+     - ab47277f3d6e, 3acb4ed63cb9, 125ea2e3ca5f
+     - run 026, 3f385f3
    * - sdc/fld_part.func.sdc, .shift.sdc
      - constraints of the partition
      - 97026f768500, 1b28d39f848a
-     - last changed at 44055ee, read by the partition's sign-off of run 025
+     - last changed at 44055ee, read by the partition's sign-off of run 026
 
 Both sign-offs end in SIGNOFF PASS (build/handoff/signoff.tsv, sign-off 1.6d; database sha256 e4d5d0f014df for the
-partition and af35ade60c4d for the top). The partition's database is byte for byte run 023's. Run 024's hand-off
-differs from run 025's only in the time stamps of the GDS records and the date lines of the SPEF files. The hand-off also
-accepts OPEN and writes the verdict into signoff.tsv, so that open items would travel with the views. In run 025
-``make top-abstract`` took 229 s and ``make handoff`` 391 s, three threads, beside other runs. The LEF of the
-partition is byte for byte the one of run 014, and the top's the one of run 023: outlines, pins and obstructions
-did not change.
+partition and 82170c5c0864 for the top). The partition's database is byte for byte the one of runs 023 to 025, and
+its GDS and SPEF files differ from run 025's only in the time stamps of the GDS records and the date lines of the
+SPEF files. The hand-off also accepts OPEN and writes the verdict into signoff.tsv, so that open items would travel
+with the views. In run 026 ``make top-abstract`` took 413 s and ``make handoff`` 694 s, three threads, while the
+partition's release sign-off ran beside them. The LEF of the partition is byte for byte the one of run 014, and the
+top's the one of run 023: outlines, pins and obstructions did not change.
 
-The Liberty views of run 025 are written with the edges that the SDC's driving cells give at the input ports and
+The Liberty views of run 026 are written with the edges that the SDC's driving cells give at the input ports and
 with each clock tree path from ``report_clock_latency`` (sections Clocks and Timing models against the routed
 levels). Run 023's hand-off had neither.
 
@@ -112,12 +112,14 @@ Clocks
 ------
 
 ``clk`` (``clk_core``, 115 MHz) and ``apb_clk`` (``clk_apb``, 50 MHz) are asynchronous. The block has its own
-trees, and its SDCs assume an ``sg13g2_buf_8`` driving each clock pin. The insertion delay below is from the pin to
+trees, and its SDCs assume an ``sg13g2_buf_8`` driving each clock pin. The top's ``clk`` pin drives only an
+``sg13g2_buf_16`` beside it (``clock_port_buf_clk``, in the top row at x 2,876 um), which drives the long net to the
+trees' roots, so the chip's driver sees 0.0188 pF at slow. The insertion delay below is from the pin to
 the clock pins of the sinks, midway between early and late arrival, measured on the routed databases with the
 hand-off's SPEF and the functional SDC, drivers included (``make handoff-clock-latency``). A partition's registers
 are clocked at its ``clk`` pin's arrival plus its own tree, which its timing view gives as a clock tree path.
 
-.. list-table:: Insertion delay, run 025 (ns; minimum, mean and maximum over the sinks)
+.. list-table:: Insertion delay, run 026 (ns; minimum, mean and maximum over the sinks)
    :header-rows: 1
 
    * - clock, sinks
@@ -125,17 +127,17 @@ are clocked at its ``clk`` pin's arrival plus its own tree, which its timing vie
      - typ
      - fast
    * - ``clk``, 3,927 top registers
-     - 2.744, 2.998, 3.319
-     - 1.731, 1.917, 2.162
-     - 1.196, 1.332, 1.534
+     - 2.817, 3.031, 3.436
+     - 1.803, 1.947, 2.262
+     - 1.260, 1.359, 1.617
    * - ``clk``, 2 average memories
-     - 1.938, 1.940, 1.942
-     - 1.210, 1.212, 1.214
-     - 0.831, 0.833, 0.835
+     - 1.965, 1.982, 2.000
+     - 1.242, 1.255, 1.269
+     - 0.863, 0.873, 0.882
    * - ``clk``, the 4 partitions' ``clk`` pins
-     - 1.028, 1.081, 1.154
-     - 0.695, 0.735, 0.805
-     - 0.505, 0.537, 0.601
+     - 1.068, 1.113, 1.152
+     - 0.743, 0.759, 0.796
+     - 0.531, 0.553, 0.586
    * - partition's own tree (its timing view, min and max clock tree path, rise)
      - 1.183 to 1.871
      - 0.771 to 1.260
@@ -149,9 +151,9 @@ are clocked at its ``clk`` pin's arrival plus its own tree, which its timing vie
      - 0.945, 1.019, 1.054
      - 0.653, 0.703, 0.726
    * - ``apb_clk``, 89 top registers
-     - 0.404, 0.414, 0.421
-     - 0.255, 0.265, 0.271
-     - 0.172, 0.182, 0.188
+     - 0.403, 0.416, 0.423
+     - 0.253, 0.266, 0.274
+     - 0.171, 0.184, 0.192
 
 The average memories are clocked about 1 ns before the top's registers at slow, which gives their read paths time
 and their inputs hold (run 016 record). The partition alone was measured with the SDC's ``sg13g2_buf_8`` driving its
@@ -190,10 +192,10 @@ correction, and at slow and typ the latest sink is a top register. On run 023's 
 differ from run 023's hand-off only in the fast maximum of ``clk``, which becomes 1.440 ns rise and 1.467 ns
 fall.
 
-In run 025's top the latest ``clk`` sink is a top register at every corner, and the step set every clock tree path
+In run 026's top the latest ``clk`` sink is a top register at every corner, and the step set every clock tree path
 to the value that OpenSTA had written (build/flow/quorn_fld/quorn_fld_CORNER.clock_trees.tsv):
 
-.. list-table:: Clock tree paths of the top's views, run 025 (ns, rise / fall)
+.. list-table:: Clock tree paths of the top's views, run 026 (ns, rise / fall)
    :header-rows: 1
 
    * - clock, path
@@ -201,21 +203,21 @@ to the value that OpenSTA had written (build/flow/quorn_fld/quorn_fld_CORNER.clo
      - typ
      - fast
    * - ``clk``, minimum
-     - 1.875 / 1.994
-     - 1.180 / 1.278
-     - 0.815 / 0.867
+     - 1.954 / 2.089
+     - 1.234 / 1.345
+     - 0.858 / 0.914
    * - ``clk``, maximum
-     - 3.255 / 3.396
-     - 2.133 / 2.252
-     - 1.518 / 1.579
+     - 3.425 / 3.579
+     - 2.255 / 2.385
+     - 1.612 / 1.675
    * - ``apb_clk``, minimum
-     - 0.386 / 0.396
-     - 0.244 / 0.254
-     - 0.165 / 0.171
+     - 0.384 / 0.395
+     - 0.242 / 0.253
+     - 0.164 / 0.170
    * - ``apb_clk``, maximum
-     - 0.403 / 0.413
-     - 0.260 / 0.270
-     - 0.182 / 0.187
+     - 0.404 / 0.414
+     - 0.262 / 0.273
+     - 0.185 / 0.191
 
 Port budgets
 ------------
@@ -223,22 +225,22 @@ Port budgets
 Every port delay in both levels' SDCs counts from the mean clock arrival at the level's own registers
 (``at_mean_arrival``). Sign-off's sdc.tcl takes every register clock pin of the level except those of block
 instances, so the memories and, at the top, the partitions are left out. It then names as reference pin the
-register whose latency lies nearest that mean at every corner. At the top that mean is 2.998 ns after the edge at
-``clk`` at slow, 1.917 ns at typ and 1.332 ns at fast, and 0.414, 0.265 and 0.182 ns after the edge at ``apb_clk``,
-on the hand-off's SPEF. Sign-off's own extraction gave the same 2.998 ns at slow (run 025, clock check, port
+register whose latency lies nearest that mean at every corner. At the top that mean is 3.031 ns after the edge at
+``clk`` at slow, 1.947 ns at typ and 1.359 ns at fast, and 0.416, 0.266 and 0.184 ns after the edge at ``apb_clk``,
+on the hand-off's SPEF. Sign-off's own extraction gave the same 3.031 ns at slow (run 026, clock check, port
 skew). The partition's budgets count from its own mean, 1.479, 0.953 and 0.655 ns after the edge at its ``clk``
 pin.
 
 A 3.5 ns input budget on ``smp_data`` lets the data arrive up to 3.5 ns after the clock reaches the block's average
-register, which is 6.50 ns after the edge at the pin at slow. A chip whose own launching and capturing flops are
+register, which is 6.53 ns after the edge at the pin at slow. A chip whose own launching and capturing flops are
 clocked at that mean latency sees the budgets as they stand.
 
 The chip sees the top's registers, so this is the reference of the hand-off. Flat timing (``make check-flat-sta``)
 counts its port delays from the same registers, the top's own with the partitions' registers left out, and names
 the reference pin by the same rule. Counted from the mean over every register of the flat netlist instead, which
 lies 0.2 ns earlier at slow, the spectrometer bus inputs read −0.098 ns of hold on run 014; counted from the top's
-registers they read +0.093 ns. In run 025 flat timing counted from the top's registers reads +0.061 ns of hold at
-fast on ``thru_out[265]``, and the top's sign-off +0.060 ns on the same path.
+registers they read +0.093 ns. In run 026 flat timing counted from the top's registers reads +0.068 ns of hold at
+fast inside ``u_part2``, and the top's sign-off +0.084 ns, both on paths between registers.
 
 Behind each sample port the top has one buffer in a strip of its own rows between the die's west edge and the
 partitions, and it drives ``smp_ready`` the same way (run 016). At slow the port, that buffer and its wires take
@@ -440,10 +442,10 @@ delays, which a chip's hold check reads. Setting only the clock ports' edges, wi
 first on the same databases and made the input checks worse (top ``scan_in[11]`` setup −0.115 ns, 21 figures
 over), because the data inputs' own edges then no longer offset the clock's.
 
-Run 025's hand-off is the first written this way from a clean build, and the check fails on it at slow with 14
-figures over the bound, all of the top's ``clk`` domain. The partition's figures lie within 0.030 ns at every
+Run 025's hand-off was the first written this way from a clean build, and the check failed on it at slow with 14
+figures over the bound, all of the top's ``clk`` domain. The partition's figures lay within 0.030 ns at every
 corner (``cfg_data[1]`` setup at slow) and the top's ``apb_clk`` figures within 0.013 ns. Every ``clk`` figure of
-the top reads the model's clock later than the routed top's, by nearly the same amount in each port group:
+the top read the model's clock later than the routed top's, by nearly the same amount in each port group:
 
 .. list-table:: The top's ``clk`` figures, run 025 (ns, model less routed, largest in each port group)
    :header-rows: 1
@@ -473,22 +475,33 @@ the top reads the model's clock later than the routed top's, by nearly the same 
      - +0.029, −0.029
      - +0.014, −0.015
 
-The model gives ``clk`` a pin capacitance of 0.2045 pF. Most of it is the port net itself, which runs from the pin
+The model gave ``clk`` a pin capacitance of 0.2045 pF. Most of it was the port net itself, which runs from the pin
 on the north edge to the head of the register tree's delay chain, 90 um away, and to the root of the memory and
 partition tree at (2,554, 1,323) um, about 1.5 mm away. The chip's driver sees that capacitance lumped, and the
-routed top sees the net's resistance between the driver and most of it. On run 019's top the SDC's
-``sg13g2_buf_8`` took 0.131 ns into the lumped pin against 0.094 ns into the routed net (above), which accounts
-for much of the offset. On run 025's top the same driver takes 0.123 ns into the lumped pin and 0.072 ns into the
-routed net at slow, which makes the model 0.051 ns late on the latest arrival and 0.058 ns on the earliest,
-about nine tenths of the miss. Commit 19c6ad5 puts a clock buffer beside the pin, which leaves the chip's driver
-0.0188 pF and keeps the long wire inside the model's arcs. On a trial build of the top from run 024's placement
-the check passed at every corner, with the top's worst figure at −0.023 ns at slow (run 025 record). No hand-off
-has been made with it yet.
+routed top sees the net's resistance between the driver and most of it. On run 025's top the SDC's
+``sg13g2_buf_8`` took 0.123 ns into the lumped pin and 0.072 ns into the routed net at slow, which made the model
+0.051 ns late on the latest arrival and 0.058 ns on the earliest, about nine tenths of the miss. Commit 19c6ad5
+puts a clock buffer beside the pin after the clock tree is built (section Clocks), which leaves the chip's driver
+0.0188 pF and keeps the long wire inside the model's arcs. Run 026 is the first hand-off with it, and the check
+passes there at every corner:
 
-Until the models pass, a chip built on run 025's hand-off should add 65 ps at slow, 45 ps at typ and 30 ps at fast
-to the top's ``clk`` input setup requirements and take as much off its earliest ``clk`` clock-to-output delays, or
-time the block from its netlist and SPEF. The top's ``apb_clk`` figures and the partition's need no more than the
-50 ps that the chip's hold uncertainty already adds.
+.. list-table:: Largest difference in each level and corner, run 026 (ns, model less routed)
+   :header-rows: 1
+
+   * - level
+     - slow
+     - typ
+     - fast
+   * - top
+     - −0.023 (``thru_in[103]`` hold)
+     - −0.018 (``thru_in[103]`` hold)
+     - −0.016 (``thru_in[103]`` hold)
+   * - partition
+     - −0.030 (``cfg_data[1]`` setup)
+     - −0.023 (``drn_bin[0]`` setup)
+     - −0.018 (``drn_bin[8]`` setup)
+
+A chip built on this hand-off needs no more than the 50 ps that its hold uncertainty already adds to the models.
 
 The check also stops on a view that it cannot read. A copy of the hand-off with the partition's slow Liberty cut
 short ended the model session with ``[ERROR STA-0164] ... line 729, syntax error`` and the check with
@@ -502,7 +515,7 @@ Ports and layers
 The ports lie on all four edges, placed by flow/quorn_fld/pins.tcl at a minimum distance of two tracks. Shapes are
 0.72 x 0.2 um on the west and east edges and 0.2 x 0.72 um on the north and south edges.
 
-.. list-table:: Port sides of the final top (6_final.def, run 023; run 025's LEF is the same file)
+.. list-table:: Port sides of the final top (6_final.def, run 023; run 026's LEF is the same file)
    :header-rows: 1
 
    * - edge
@@ -543,8 +556,8 @@ whole outline, so the chip routes nothing over the block and reaches the signal 
 gives no halo. The partitions' supply pins are their TopMetal1 straps, onto which the top's TopMetal2 straps drop.
 
 The static IR-drop limit of 3% per rail is shared as 1.5% for the partition and 1.5% for the top, because the
-drops of the two levels add. Sign-off measured 0.067% on VDD and 0.056% on VSS at the top (0.809 mV and 0.676 mV,
-153.2 mW on the workload with the partitions) and 0.038% and 0.047% in the partition (run 025), with the supply
+drops of the two levels add. Sign-off measured 0.060% on VDD and 0.058% on VSS at the top (0.725 mV and 0.694 mV,
+153.1 mW on the workload with the partitions) and 0.038% and 0.047% in the partition (run 026), with the supply
 ideal at the block's pins. Run 014 had measured 0.143% and 0.117% at the top. The drop in the chip's
 grid up to the strap ends is the chip's and comes on top.
 
@@ -582,7 +595,7 @@ Test
 both clocks run at 25 MHz. With ``scan_mode`` high the reset synchronizers pass their raw reset and the memory
 enables are held low. The memories are not tested by scan, and their BIST inputs are tied inactive.
 
-.. list-table:: Scan chains of run 025 (lengths from the floorplan check of the placed levels; the scan shift check passed on the final databases)
+.. list-table:: Scan chains of run 026 (lengths from the floorplan check of the placed levels; the scan shift check passed on the final databases)
    :header-rows: 1
 
    * - chains
@@ -608,11 +621,11 @@ clocks with ``scan_mode`` high, and no capture mode is constrained.
 Not checked
 -----------
 
-- ``make check-handoff-timing`` fails on run 025's hand-off at slow: the top's ``clk`` figures lie up to 13 ps
-  beyond its 50 ps bound (section Timing models against the routed levels).
 - No chip-level run used these views: no placement of the LEF, no connection of the supply straps, and no DRC or LVS
   of a chip around the GDS.
 - The chip's clock tree, its edges at ``clk`` and ``apb_clk``, and its IR drop up to the strap ends are not
   modelled.
 - No capture-mode constraints and no at-speed test. The memories have no test path.
 - The SDCs need the sign-off command's sdc.tcl, so they were read only on this machine.
+- Density rules were not run (sign-off's DRC notes it). The GDS has filler cells but no metal or active fill,
+  which the chip must add.

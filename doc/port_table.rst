@@ -7,12 +7,12 @@ This table lists every sky130 memory and clock-gate instance against its SG13G2 
 the reference SDC against the final SG13G2 ones, with the reason for each difference.
 
 The instances were compared between the reference netlist that ``make reference`` writes (build/reference/quorn_fld.v)
-and the final netlists, ``6_final.v`` of the top and of the partition, in run 025, ``make -j3 release`` from a
-clean checkout of commit 0321506, whose databases are the signed-off ones of the hand-off. ``make
+and the final netlists, ``6_final.v`` of the top and of the partition, in run 026, ``make -j3 release`` from a
+clean checkout of commit 3f385f3 (release 1.0), whose databases are the signed-off ones of the hand-off. ``make
 check-port-table`` lists every memory and clock-gate cell of each by its wrapper's instance path and fails when a
 wrapper is in one netlist only. It found the same 18 memory wrappers and 97 clock-gate wrappers in both. The
 constraints were compared with constraints/quorn_fld.func.sdc and quorn_fld.shift.sdc, and with
-constraints/fld_part.func.sdc and fld_part.shift.sdc, as of commit d900926. None of them changed since, so run 025
+constraints/fld_part.func.sdc and fld_part.shift.sdc, as of commit d900926. None of them changed since, so run 026
 read the same files.
 
 Instance names are RTL hierarchy paths. The reference netlist is flat, so they appear there as prefixes of the

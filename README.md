@@ -11,64 +11,52 @@ spectrometer's 288-bit bus through two register stages.
 
 ## Status
 
-The block is **signed off at both levels**, and release 1.0 is **not made**. Run 025, `make -j3 release` from a
-clean checkout of commit 0321506 into an empty build folder, gave `SIGNOFF PASS` for `fld_part` and `quorn_fld`
-with `--record` (28 and 30 checks) and again with `--release` (29 and 31 checks). Every own check passed, the
-hand-off was collected from the signed-off databases, and the sky130 reference netlist passed all 12 bench runs.
-One step failed, so the target failed. `make check-handoff-timing` finds the top's timing model at slow up to
-0.063 ns away from the routed top in the `clk` domain, against its 50 ps bound (runs/025-release-run-of-0321506.rst).
-Run 024, the same target on commit 332cbeb, built the same databases and failed on the same step. The figures
-below come from run 025 unless a row names another. The RTL is frozen at commit 216dc6b, apart from the memory
-wrapper's simulation-only reset input of run 015.
+**Release 1.0 is commit 3f385f3**, signed off at both levels. Run 026, `make -j3 release` from a clean checkout of
+that commit into an empty build folder, gave `SIGNOFF PASS` for `fld_part` and `quorn_fld` with `--record`
+(28 and 30 checks) and again with `--release` (29 and 31 checks). Every own check passed, the hand-off was
+collected from the signed-off databases and its timing models lie within 0.030 ns of the routed levels at every
+corner, and the sky130 reference netlist passed all 12 bench runs (runs/026-release-1.0-run-of-3f385f3.rst). The
+figures below come from run 026 unless a row names another. The RTL is frozen at commit 216dc6b, apart from the
+memory wrapper's simulation-only reset input of run 015.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| partition setup at slow 1.08 V 125 C | 8.695 ns, 260 ps uncertainty, 5% OCV | +0.079 ns | run 025, partition sign-off |
-| partition hold at slow, typical and fast | 50 ps uncertainty | +0.068 ns (fast) | run 025, partition sign-off |
-| top setup at slow 1.08 V 125 C | 8.695 ns, 260 ps uncertainty, 5% OCV | +0.087 ns (`scan_in[12]` into partition 3) | run 025, top sign-off |
-| top hold at slow, typical and fast | 50 ps uncertainty | +0.060 ns (fast, `u_thru.stage2[265]` to `thru_out[265]`) | run 025, top sign-off |
-| slew, capacitance, fanout, clock slew and port skew | Liberty limits, specification's clock limits | pass at both levels | run 025, sign-off |
-| IR drop per rail | 1.5% in the partition, 1.5% in the top | 0.047% / 0.038% (partition VSS / VDD), 0.056% / 0.067% (top) | run 025, sign-off |
-| DRC, LVS, antennas, routing | clean | pass at both levels (SRAMs as the kit's black boxes) | run 025, sign-off |
-| power on the workload at typical | | 26.95 mW a partition, 153.2 mW the top with its partitions | run 025, sign-off |
-| sample ports | a buffer between every port and the logic | all 160, in a strip of top rows | run 025, floorplan check |
-| flat timing of the whole block | met at slow and fast in both modes | pass: setup +0.079 ns (slow, inside `u_part2`), hold +0.061 ns (fast, `thru_out[265]`) | run 025, `make check-flat-sta` |
-| cross-level clocks | boundary skew as specified | pass | run 025, `make check-clock-levels` |
-| scan shift through every chain | all chains | 21 top and 4 partition chains pass | run 025, `make check-scan` |
-| TopMetal2 spacing (TM2.bR) in the final GDS | none under 5 um | 0 violations | run 025, `make check-tm2` |
-| sustained sample rate | 455 MS/s or more | 460 MS/s | run 025, bench run `test=workload` |
-| coverage | 90% of lines and branches | partition 100% / 100%, top 100% / 99.6% | run 025 |
-| mutants | 26 of 30 and 14 of 20 | partition 29 and 18, top 27 and 17 | run 025 |
+| partition setup at slow 1.08 V 125 C | 8.695 ns, 260 ps uncertainty, 5% OCV | +0.079 ns | run 026, partition sign-off |
+| partition hold at slow, typical and fast | 50 ps uncertainty | +0.068 ns (fast) | run 026, partition sign-off |
+| top setup at slow 1.08 V 125 C | 8.695 ns, 260 ps uncertainty, 5% OCV | +0.073 ns (`u_control.running` to `u_regs.u_block_count`) | run 026, top sign-off |
+| top hold at slow, typical and fast | 50 ps uncertainty | +0.084 ns (fast, `u_framer.u_fifo` to `u_merger.mem_data[102]`, scan input) | run 026, top sign-off |
+| slew, capacitance, fanout, clock slew and port skew | Liberty limits, specification's clock limits | pass at both levels | run 026, sign-off |
+| IR drop per rail | 1.5% in the partition, 1.5% in the top | 0.047% / 0.038% (partition VSS / VDD), 0.058% / 0.060% (top) | run 026, sign-off |
+| DRC, LVS, antennas, routing | clean | pass at both levels (SRAMs as the kit's black boxes) | run 026, sign-off |
+| power on the workload at typical | | 26.95 mW a partition, 153.1 mW the top with its partitions | run 026, sign-off |
+| sample ports | a buffer between every port and the logic | all 160, in a strip of top rows | run 026, floorplan check |
+| flat timing of the whole block | met at slow and fast in both modes | pass: setup +0.073 ns (slow, top), hold +0.068 ns (fast, inside `u_part2`) | run 026, `make check-flat-sta` |
+| cross-level clocks | boundary skew as specified | pass | run 026, `make check-clock-levels` |
+| scan shift through every chain | all chains | 21 top and 4 partition chains pass | run 026, `make check-scan` |
+| TopMetal2 spacing (TM2.bR) in the final GDS | none under 5 um | 0 violations | run 026, `make check-tm2` |
+| sustained sample rate | 455 MS/s or more | 460 MS/s | run 026, bench run `test=workload` |
+| coverage | 90% of lines and branches | partition 100% / 100%, top 100% / 99.6% | run 026 |
+| mutants | 26 of 30 and 14 of 20 | partition 29 and 18, top 27 and 17 | run 026 |
 | partition cells at synthesis | planned 17,500 | 17,554 at `CHANS` = 8 | runs/007-channel-table-size.rst |
-| outline | rectangular, near 4:3 | 3,300.96 x 2,475.9 um die (4:3), 3,260.64 x 2,438.1 um core | run 025, sign-off goals |
-| flat utilization at the floorplan | 52% | 52.05% | run 025, floorplan check |
-| channels between partitions | at most 40 um | 37.8 um | run 025, floorplan check |
-| hand-off views | from the signed-off databases | 22 views, `make handoff` passes | run 025 |
-| hand-off timing models against the routed levels | within 50 ps (own bound) | **fails**: top +0.063 ns at slow, +0.045 ns at typ, +0.029 ns at fast; partition within 0.030 ns | run 025, `make check-handoff-timing` |
-| detailed routing of the top | | 47 min, three antenna rounds (105, 3 and 2 nets), the last net mended by the ECO | run 025 |
-| sky130 reference at 100 MHz | netlist passes the top testbench | 12 of 12 runs pass; meets tt and ff, misses ss by 3.66 ns; 139 mW at tt with a default activity (estimate) | run 025, runs/reference-100mhz.rst |
+| outline | rectangular, near 4:3 | 3,300.96 x 2,475.9 um die (4:3), 3,260.64 x 2,438.1 um core | run 026, sign-off goals |
+| flat utilization at the floorplan | 52% | 52.05% | run 026, floorplan check |
+| channels between partitions | at most 40 um | 37.8 um | run 026, floorplan check |
+| hand-off views | from the signed-off databases | 22 views, `make handoff` passes | run 026 |
+| hand-off timing models against the routed levels | within 50 ps (own bound) | top −0.023 / −0.018 / −0.016 ns at slow / typ / fast, partition −0.030 ns at slow | run 026, `make check-handoff-timing` |
+| detailed routing of the top | | 36 min, one antenna round (74 nets), none left | run 026 |
+| sky130 reference at 100 MHz | netlist passes the top testbench | 12 of 12 runs pass; meets tt and ff, misses ss by 3.66 ns; 139 mW at tt with a default activity (estimate) | run 026, runs/reference-100mhz.rst |
 
 Open items:
 
-- Release 1.0 waits for the hand-off timing check. Every `clk` figure of the top's model lies late by about the
-  same amount, 0.056 to 0.063 ns at slow, while its `apb_clk` figures and the partition's lie within 0.030 ns.
-  The model gives `clk` a pin capacitance of 0.2045 pF, the long net from the pin to the root of the memory and
-  partition tree, which the chip's driver sees lumped but the routed top sees through the net's resistance. Two
-  attempts on the models came near or within the bound on older databases: check arcs with the SDC's derates and
-  views without the SDC's drivers (run 019, worst 7 ps over), then views with the drivers' edges (a1eb2f3, worst
-  0.047 ns on run 023's databases).
-  The third attempt removes the cause: commit 19c6ad5 buffers `clk` beside its pin, which leaves the chip's driver
-  0.0188 pF. A trial from run 024's placement to GDS passed the check at every corner (worst 0.023 ns at slow) and
-  ended at +0.073 ns of setup in the flow's own timing; no sign-off ran on it in full (run 025 record). Release 1.0
-  needs a clean `make -j3 release` of a commit with the fix. Until then a chip built on run 025's hand-off should
-  keep 65 ps in hand at slow on the top's `clk` figures (integration notes, section Timing models against the
-  routed levels).
 - Mutants: the full-counter test (`make check-counter-full`) is a bench of its own, so sign-off's mutant check
   still counts that mutant as a survivor (the bars pass).
 - The flow's extraction is OpenROAD's with the kit's nominal rules, scaled as `signoff` scales it; no other
   extractor was compared. Scan shift is simulated without delays.
+- Density was not checked (sign-off's DRC notes it). The GDS has filler cells but no metal or active fill, which
+  is left to the chip.
+- No chip-level run has used the hand-off views (integration notes, section Not checked).
 
-What closed the top, each step measured on its own run (records 019 to 023):
+What closed the top and its hand-off, each step measured on its own run (records 019 to 026):
 
 - The estimates before routing use wire and layer values fitted to each level's own routed extraction
   (scripts/rc_correlation), with each corner's own extraction factor.
@@ -79,6 +67,9 @@ What closed the top, each step measured on its own run (records 019 to 023):
   but with their edges, and take each clock tree path from `report_clock_latency`, because OpenSTA's model writer
   leaves a partition's own tree out of it (integration notes, sections Clocks and Timing models against the routed
   levels).
+- The top's `clk` is buffered beside its pin right after the clock tree is built, so the chip's driver sees
+  0.0188 pF instead of the 0.2 pF port net, and the top's timing model then agrees with the routed top (runs 025
+  and 026).
 - The bank clock-gate mutant is proved equivalent under the merger's drain rule, and the rule itself is proved on
   the top's run control, framer, merger and a whole partition (`make check-mutant-proofs`).
 
@@ -100,8 +91,8 @@ KLayout, SymbiYosys with Yices (the mutant proofs), Python 3 with NumPy, and the
 | `make handoff` | every signed-off view of both levels in build/handoff with a manifest; fails on a view not from the signed-off database |
 | `make check-handoff-timing`, `make handoff-clock-latency` | the hand-off's timing models against the routed levels per port group; each level's clock insertion delay |
 | `make check-port-table` | every memory and clock-gate wrapper of the sky130 reference against the final netlists |
-| `make -j2 signoff` | both levels from the RTL to GDS, `signoff run --record` on each, then every own check; fails unless both give SIGNOFF PASS and every check passes (runs 023 to 025: both PASS, every check passes) |
-| `make -j3 release` | the release run: `make signoff`, then `signoff run --release` on both levels, the top's views and the hand-off with its timing check and clock latency, and the sky130 reference with its bench runs and the port table; fails unless every step passes (runs 024 and 025: only the hand-off timing check failed) |
+| `make -j2 signoff` | both levels from the RTL to GDS, `signoff run --record` on each, then every own check; fails unless both give SIGNOFF PASS and every check passes (runs 023 to 026: both PASS, every check passes) |
+| `make -j3 release` | the release run: `make signoff`, then `signoff run --release` on both levels, the top's views and the hand-off with its timing check and clock latency, and the sky130 reference with its bench runs and the port table; fails unless every step passes (run 026: every step passes; runs 024 and 025 failed only the hand-off timing check) |
 | `make check-floorplan-part`, `make check-floorplan-top` | floorplan and scan targets of a placed level |
 | `make check-scan`, `make check-x` | scan shift through every chain, four-state run of the RTL |
 | `make check-collision`, `make check-mutant-proofs` | the same-word assertion firing on a copy with the loop's forwarding broken; equivalence proofs of surviving mutants and the drain rule that one of them needs |
