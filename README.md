@@ -11,10 +11,10 @@ spectrometer's 288-bit bus through two register stages.
 
 ## Status
 
-**Release 1.0 is commit 3f385f3** (tag `release-1.0`), signed off at both levels. Run 026, `make -j3 release` from
-a clean checkout of that commit into an empty build folder, gave `SIGNOFF PASS` for `fld_part` and `quorn_fld` with
-`--record` (28 and 30 checks) and again with `--release` (29 and 31 checks). Every own check passed, the hand-off
-was collected from the signed-off databases and its timing models lie within 0.030 ns of the routed levels at every
+**Release 1.0 is commit 3f385f3**, signed off at both levels. Run 026, `make -j3 release` from a clean checkout of
+that commit into an empty build folder, gave `SIGNOFF PASS` for `fld_part` and `quorn_fld` with `--record`
+(28 and 30 checks) and again with `--release` (29 and 31 checks). Every own check passed, the hand-off was
+collected from the signed-off databases and its timing models lie within 0.030 ns of the routed levels at every
 corner, and the sky130 reference netlist passed all 12 bench runs (runs/026-release-1.0-run-of-3f385f3.rst). The
 figures below come from run 026 unless a row names another. The RTL is frozen at commit 216dc6b, apart from the
 memory wrapper's simulation-only reset input of run 015.
