@@ -13,13 +13,16 @@ Hand-off views
 
 ``make handoff`` collects the views into build/handoff/ and writes build/handoff/manifest.tsv (file, view, sha256,
 source database) and build/handoff/signoff.tsv (each level's sign-off report, verdict and database hash). It builds
-nothing: the top's LEF and timing views come from ``make top-abstract``, which ``make signoff`` does not run, so the
-hand-off of a sign-off run is ``make top-abstract handoff``. Each view must either be the file that sign-off read,
+nothing apart from the SDCs, which it writes per mode and corner (section Delivered SDCs): the top's LEF and timing
+views come from ``make top-abstract``, which ``make signoff`` does not run, so the hand-off of a sign-off run is
+``make top-abstract handoff``. Each view must either be the file that sign-off read,
 with the sha256 that the level's build/signoff/NAME/report.json records under ``inputs``, or be equal to the view
 that the flow's own script writes again from the signed-off ``6_final.odb`` in a fresh session (the SPEF apart from
 its date line). The database itself must have the sha256 recorded at sign-off. A missing view, a view from another
 database or a database other than the signed-off one stops the target, and a refused hand-off leaves no folder
-behind.
+behind. The database stage and each level's sign-off configuration are make variables, ``HANDOFF_STAGE`` (default
+``6_final``) and ``HANDOFF_SIGNOFF_PART`` and ``HANDOFF_SIGNOFF_TOP`` (default the level's name, the folder under
+build/signoff/).
 
 .. list-table:: Hand-off of run 026 (sha256 abbreviated; build/handoff/manifest.tsv has it whole)
    :header-rows: 1
@@ -49,10 +52,11 @@ behind.
      - parasitics of the top, scaled 1.12, 1.0 and 0.88 times nominal as sign-off scales them
      - 76c08c91385a, dc77fef2224c, 120dbca82f9f
      - run 026, 3f385f3
-   * - sdc/quorn_fld.func.sdc, .shift.sdc
-     - constraints of the top in functional mode and in scan shift
-     - f2b49e5da6cd, 4b9c587716cf
-     - last changed at d900926 and a1caf20, read by the top's sign-off of run 026
+   * - sdc/quorn_fld.func.slow.sdc, .typ, .fast, and the same for shift
+     - constraints of the top in functional mode and in scan shift, one file per corner
+     - in manifest.tsv
+     - the hand-off of run 026, from the constraints that the top's sign-off of run 026 read (f2b49e5da6cd and
+       4b9c587716cf, last changed at d900926 and a1caf20)
    * - gds/fld_part.gds
      - GDS of the partition
      - fca6da587bb8
@@ -73,10 +77,11 @@ behind.
      - parasitics of the partition, scaled as above
      - ab47277f3d6e, 3acb4ed63cb9, 125ea2e3ca5f
      - run 026, 3f385f3
-   * - sdc/fld_part.func.sdc, .shift.sdc
-     - constraints of the partition
-     - 97026f768500, 1b28d39f848a
-     - last changed at 44055ee, read by the partition's sign-off of run 026
+   * - sdc/fld_part.func.slow.sdc, .typ, .fast, and the same for shift
+     - constraints of the partition, one file per mode and corner
+     - in manifest.tsv
+     - the hand-off of run 026, from the constraints that the partition's sign-off of run 026 read
+       (97026f768500 and 1b28d39f848a, last changed at 44055ee)
 
 Both sign-offs end in SIGNOFF PASS (build/handoff/signoff.tsv, sign-off 1.6d; database sha256 e4d5d0f014df for the
 partition and 82170c5c0864 for the top). The partition's database is byte for byte the one of runs 023 to 025, and
@@ -89,10 +94,6 @@ top's the one of run 023: outlines, pins and obstructions did not change.
 The Liberty views of run 026 are written with the edges that the SDC's driving cells give at the input ports and
 with each clock tree path from ``report_clock_latency`` (sections Clocks and Timing models against the routed
 levels). Run 023's hand-off had neither.
-
-The SDCs source the sign-off command's sdc.tcl for ``at_mean_arrival``, so they read only where that file is
-installed. A chip team without it must replace each ``{*}$core`` and ``{*}$apb`` with ``-clock`` and the latency in
-the clock table below.
 
 The check was seen to fail three ways on copies of the run 014 views. The slow SPEF of the partition's ECO database
 in place of the final one, and a missing ``quorn_fld_typ.lib``, gave::
@@ -107,6 +108,130 @@ and the top's ECO database in place of ``6_final.odb`` gave::
 
 In run 023's build, ``make handoff`` before ``make top-abstract`` refused the hand-off with seven faults, one for
 each of the top's LEF, Liberty and SPEF files, which were not yet written.
+
+Delivered SDCs
+~~~~~~~~~~~~~~
+
+The hand-off holds one SDC per level, mode and corner, sdc/LEVEL.MODE.CORNER.sdc, twelve in all. The chip team
+reads the file of the mode and corner that it times, with the hand-off's Liberty and SPEF files of the same corner,
+the kit's cells and memories at that corner and, at the top, the partition's Liberty of the corner. Each file is
+plain SDC. Nothing is sourced, and no variable or procedure is used.
+
+Our constraints (constraints/LEVEL.MODE.sdc) count every port delay from the mean clock arrival at the level's
+registers, which sign-off's sdc.tcl finds in the session that reads them (section Port budgets). Sign-off times
+one corner per session, so ``at_mean_arrival`` names a different register at each corner. A delivered file gives
+each ``set_input_delay`` and ``set_output_delay`` the ``-clock`` and ``-reference_pin`` that sign-off used at its
+corner. A timer then counts each budget from the clock's propagated arrival at that register, derates included, as
+sign-off did.
+
+.. list-table:: Reference pins of the delivered SDCs, the same in both modes, and the mean clock arrival after the edge at the port (hand-off of run 026)
+   :header-rows: 1
+
+   * - level, clock
+     - slow
+     - typ
+     - fast
+   * - partition, ``clk``
+     - ``u_bank0.u_lane_u.history2[11]$_DFF_P_/CLK``, 1.479 ns
+     - ``u_bank1.u_lane_u.stored[11]$_DFF_P_/CLK``, 0.953 ns
+     - ``u_chan_table.g_entry[3].value[36]$_DFF_PN0_/CLK``, 0.655 ns
+   * - top, ``clk``
+     - ``u_merger.stage[8]$_DFF_PN0_/CLK``, 3.031 ns
+     - ``g_port[2].u_port.cfg_valid$_DFF_PN0_/CLK``, 1.947 ns
+     - ``u_regs.u_quant.q[5]$_DFF_PN0_/CLK``, 1.359 ns
+   * - top, ``apb_clk``
+     - ``u_apb_front.apb_prdata[20]$_DFFE_PN0P_/CLK``, 0.416 ns
+     - ``u_apb_front.hold_wdata[10]$_DFFE_PP_/CLK``, 0.266 ns
+     - ``u_apb_front.hold_wdata[18]$_DFFE_PP_/CLK``, 0.184 ns
+
+Everything else in a file is the constraint file as sign-off read it, comments included: clocks, uncertainty,
+derates, case analysis, the bounds between the clocks, drivers and loads. Ports and clocks are named one by one, and
+a whole bus as ``BUS[*]``. The partition's SDCs and the top's functional SDC leave their drivers out only in the
+session that writes the timing view, so the delivered files set them, as sign-off does. Each file ends with
+``set_propagated_clock`` on the level's clocks, which sign-off sets after it reads the SDC. Sign-off also times with
+on-chip variation and with recovery, removal and clock-gating checks, which the chip's timer must have on as well.
+The standard cells' Liberty is the flow platform's copy (``$FLOW_HOME/platforms/ihp-sg13g2/lib``, revision 0.1.3),
+which sign-off reads. The kit's own copy is revision 0.1.4 and timed the partition's paths about 2% slower.
+
+``make handoff`` writes each file in a fresh OpenROAD session (scripts/handoff/resolve_sdc.tcl) on the signed-off
+database and the hand-off's SPEF of the corner, with the clock tree marked as built, as sign-off marks it. The
+session runs the constraint file as sign-off does, logs every SDC command that the file runs with the arguments that
+the timer got, and writes those commands in place of the statements that ran them. The constraint files must be the
+ones that sign-off read, with the sha256 in report.json.
+
+Before the folder is put in place, ``make handoff`` times every delivered SDC against sign-off
+(scripts/handoff/check_sdc.py). ``make check-handoff-sdc`` runs the same check on the hand-off as it stands. For each
+mode and corner that sign-off timed, a fresh OpenSTA session (``sta``) reads the staged netlist, SPEF and Liberty
+files, the kit's Liberty files and the SDC, and nothing else. It writes the constraints back with ``write_sdc``,
+which must give sign-off's effective.sdc byte for byte. It then times each port group, the ports of one
+``set_input_delay`` or ``set_output_delay`` statement: setup where the statement sets ``-max`` and hold where it
+sets ``-min``, on the worst path that starts at an input group's ports or ends at an output group's ports. Recovery
+and removal count as setup and hold.
+
+Sign-off records each endpoint's worst slack (sta.tsv), not each port group's. That gives an output group's figure,
+but not an input group's, whose worst path can end at a register whose own worst path starts elsewhere. The check
+therefore replays sign-off's session of each mode and corner in OpenROAD on sign-off's own files, as its sta.tcl
+names them: its Liberty files, its layout database and extraction, and effective.sdc, read in the units in which
+sign-off wrote it (ns and fF), with sign-off's timer settings. The replay must list every endpoint slack and both
+worst slacks of sta.tsv again, to the last of its six decimals. Each output group's figure must equal the worst of
+its ports in sta.tsv, and no input group may read more than a path from its ports that sta.tsv lists. The replay's
+figure for the group is then sign-off's.
+
+The check fails when a figure lies more than 5 ps from sign-off's (``HANDOFF_SDC_BOUND``), and on a missing file, a
+warning or error while the SDC is read, a statement that names no port, a session that ends in error and a group
+without a path. A group whose every port is held by case analysis has no path in either session, and the check
+names it instead (the partition's functional ``-min`` on ``scan_en`` and ``scan_mode``).
+
+On the hand-off of run 026 every replay gave sta.tsv again (9,332 and 8,900 endpoint slacks for the partition's
+modes, 20,571 and 20,267 for the top's), and the check passed with 162 figures, 54 port groups at three corners.
+Three are the held group above. The typical SPEF files are sign-off's extraction, and there the figures are equal.
+At slow and fast the hand-off's SPEF files carry the corner's capacitance scale in every value, while sign-off's
+give it in the unit line, and the figures differ by rounding:
+
+.. list-table:: Largest difference of a port group, hand-off less sign-off, hand-off of run 026 (ps)
+   :header-rows: 1
+
+   * - level, mode
+     - groups
+     - slow
+     - typ
+     - fast
+   * - partition, functional
+     - 13
+     - 0.007 (``rst_n`` hold, ``scan_out`` hold)
+     - 0
+     - 0.001
+   * - partition, shift
+     - 9
+     - 0.007 (``rst_n`` hold, ``smp_ready`` and ``scan_out`` hold)
+     - 0
+     - 0.002
+   * - top, functional
+     - 24
+     - 0.003
+     - 0
+     - 0.001
+   * - top, shift
+     - 8
+     - 0.002
+     - 0
+     - 0.006 (APB inputs, setup)
+
+The smallest slack of any group is 0.101 ns at sign-off. ``make handoff`` took 796 s on three threads, of which the
+twelve SDC sessions took about 120 s and the check 166 s.
+
+``make check-sdc-budget`` runs the check on a copy of the partition's slow functional SDC whose sample input budget
+is moved from 4.0 to 4.1 ns, and fails unless the check fails on that group's setup. On the hand-off of run 026 it
+took 11 s and gave::
+
+   FAIL fld_part func slow: build/sdc_budget/sdc/fld_part.func.slow.sdc does not read as sign-off's effective.sdc (diff build/sdc_budget/work/fld_part.func.slow.handoff.sdc build/signoff/fld_part/timing/func/slow_1p08V_125C/effective.sdc)
+   FAIL fld_part func slow group 1 (line 44, set_input_delay max, smp_valid and 38 more) setup: hand-off 0.610433 ns, sign-off 0.710434 ns, -100.0 ps
+   port groups checked against sign-off: 2 faults
+   the check refuses the copy with the moved budget
+
+On the same hand-off, copies of that SDC with an unknown command added, with one port misspelt, and with a port list
+that matches nothing under ``-quiet`` each ended the hand-off session in error, and a missing file was reported as
+missing. The check failed each time.
 
 Clocks
 ------
@@ -223,7 +348,8 @@ Port budgets
 ------------
 
 Every port delay in both levels' SDCs counts from the mean clock arrival at the level's own registers
-(``at_mean_arrival``). Sign-off's sdc.tcl takes every register clock pin of the level except those of block
+(``at_mean_arrival``). The delivered SDCs name the register that stands for it at each corner (section Delivered
+SDCs). Sign-off's sdc.tcl takes every register clock pin of the level except those of block
 instances, so the memories and, at the top, the partitions are left out. It then names as reference pin the
 register whose latency lies nearest that mean at every corner. At the top that mean is 3.031 ns after the edge at
 ``clk`` at slow, 1.947 ns at typ and 1.359 ns at fast, and 0.416, 0.266 and 0.184 ns after the edge at ``apb_clk``,
@@ -626,6 +752,7 @@ Not checked
 - The chip's clock tree, its edges at ``clk`` and ``apb_clk``, and its IR drop up to the strap ends are not
   modelled.
 - No capture-mode constraints and no at-speed test. The memories have no test path.
-- The SDCs need the sign-off command's sdc.tcl, so they were read only on this machine.
+- The delivered SDCs were read only by OpenSTA. No other timer has read them, and the chip's timer must accept
+  ``-reference_pin`` on port delays.
 - Density rules were not run (sign-off's DRC notes it). The GDS has filler cells but no metal or active fill,
   which the chip must add.

@@ -1,5 +1,9 @@
-## handoff                    both levels' GDS, LEF, Liberty, netlist, SPEF and SDC in build/handoff, with a manifest;
-##                            builds nothing, and fails on a missing view or one not from the signed-off database
+## handoff                    both levels' GDS, LEF, Liberty, netlist, SPEF and an SDC per mode and corner in
+##                            build/handoff, with a manifest; builds nothing, and fails on a missing view, one not
+##                            from the signed-off database, or an SDC whose port groups do not time as at sign-off
+## check-handoff-sdc          the hand-off's SDCs read on its own views, each port group against sign-off's slack
+## check-sdc-budget           the same on a copy of the partition's slow functional SDC with one budget moved, which
+##                            must fail
 ## check-handoff-timing       the hand-off's Liberty models against the routed levels, port group by port group
 ## handoff-clock-latency      each level's clock insertion delay per corner, on its routed database
 ## check-view-derates         the Liberty derate step on a written model, and on broken copies that it must refuse
@@ -8,13 +12,59 @@
 HANDOFF := build/handoff
 HANDOFF_THREADS := 3
 
+# The database stage and each level's sign-off configuration (its folder under
+# build/signoff) that the hand-off is taken from.
+HANDOFF_STAGE ?= 6_final
+HANDOFF_SIGNOFF_PART ?= $(PART)
+HANDOFF_SIGNOFF_TOP ?= $(TOP)
+HANDOFF_SIGNOFF_NAMES = --signoff-name=$(PART)=$(HANDOFF_SIGNOFF_PART) --signoff-name=$(TOP)=$(HANDOFF_SIGNOFF_TOP)
+
 # The views are taken as they stand. Each must be the file that sign-off read
 # (build/signoff/LEVEL/report.json lists them with their sha256), or equal to
 # the view written again from the signed-off database in a fresh session.
+# The SDCs are written per mode and corner from the constraints that sign-off
+# read, and the hand-off stands only if each of them, read with the staged
+# views alone, times every port group within HANDOFF_SDC_BOUND of sign-off.
+HANDOFF_SDC_BOUND := 0.005
+
 .PHONY: handoff
 handoff:
 	python3 scripts/handoff/collect.py --flow $(FLOW) --signoff build/signoff --out $(HANDOFF) \
-	  --work build/handoff_check --threads $(HANDOFF_THREADS) $(PART) $(TOP)
+	  --work build/handoff_check --threads $(HANDOFF_THREADS) --stage $(HANDOFF_STAGE) $(HANDOFF_SIGNOFF_NAMES) \
+	  --bound $(HANDOFF_SDC_BOUND) $(PART) $(TOP)
+
+# HAND-OFF SDC
+# The check of make handoff, again on the hand-off as it stands. Sign-off
+# records each endpoint's worst slack, not each port group's, so the check
+# replays sign-off's session of each mode and corner (its Liberty files,
+# database, SPEF and effective.sdc), requires it to list every endpoint slack
+# of sta.tsv again, and takes each group's worst slack from there.
+.PHONY: check-handoff-sdc
+check-handoff-sdc:
+	python3 scripts/handoff/check_sdc.py --handoff $(HANDOFF) --signoff build/signoff --work build/handoff_check/sdc \
+	  --threads $(HANDOFF_THREADS) --bound $(HANDOFF_SDC_BOUND) $(HANDOFF_SIGNOFF_NAMES) $(PART) $(TOP)
+
+# The first -max input budget of the partition's slow functional SDC (the
+# samples, 4.0 ns) is moved by 0.1 ns in a copy, and the check must fail on
+# that group's setup.
+SDC_BUDGET := build/sdc_budget
+
+.PHONY: check-sdc-budget
+check-sdc-budget:
+	@rm -rf $(SDC_BUDGET); mkdir -p $(SDC_BUDGET)/sdc
+	@sdc=$(HANDOFF)/sdc/$(PART).func.slow.sdc; copy=$(SDC_BUDGET)/sdc/$(PART).func.slow.sdc; \
+	sed '0,/ -max 4.0 \[get_ports /s// -max 4.1 [get_ports /' $$sdc > $$copy; \
+	if cmp -s $$sdc $$copy; then echo "FAIL no -max 4.0 input budget in $$sdc"; exit 1; fi; \
+	diff $$sdc $$copy; \
+	if python3 scripts/handoff/check_sdc.py --handoff $(HANDOFF) --sdc-dir $(SDC_BUDGET)/sdc --signoff build/signoff \
+	    --work $(SDC_BUDGET)/work --threads $(HANDOFF_THREADS) --bound $(HANDOFF_SDC_BOUND) $(HANDOFF_SIGNOFF_NAMES) \
+	    --mode func --corner slow $(PART) > $(SDC_BUDGET)/check.log 2>&1; then \
+	  cat $(SDC_BUDGET)/check.log; echo "FAIL the check passed $$copy"; exit 1; \
+	fi; \
+	grep '^FAIL\|refused\|faults' $(SDC_BUDGET)/check.log; \
+	grep -q '^FAIL $(PART) func slow group 1 .* setup: hand-off' $(SDC_BUDGET)/check.log \
+	  || { echo "FAIL the check failed, but not on the moved budget"; exit 1; }; \
+	echo "the check refuses the copy with the moved budget"
 
 # HAND-OFF TIMING
 # Each level's Liberty model, under a wrapper made from its netlist, against
@@ -43,7 +93,7 @@ check-handoff-timing:
 	      > $(HANDOFF_TIMING)/$${level}_$$corner.model.log 2>&1 \
 	      || { tail -n 5 $(HANDOFF_TIMING)/$${level}_$$corner.model.log; echo "FAIL $$level $$corner: model session"; }; \
 	    DESIGN=$$level OCV=$(HANDOFF_OCV) BUILD=$(FLOW)/$$level FLOW_DIR=flow THREADS=$(HANDOFF_THREADS) CORNER=$$corner \
-	    SPEF=$(HANDOFF)/spef/$${level}_$$corner.spef OUT=$(HANDOFF_TIMING)/$${level}_$$corner.routed.tsv \
+	    STAGE=$(HANDOFF_STAGE) SPEF=$(HANDOFF)/spef/$${level}_$$corner.spef OUT=$(HANDOFF_TIMING)/$${level}_$$corner.routed.tsv \
 	    VIEW_SCRIPT=scripts/handoff/timing_routed.tcl \
 	      openroad -no_init -no_splash -exit scripts/handoff/session.tcl \
 	      > $(HANDOFF_TIMING)/$${level}_$$corner.routed.log 2>&1 \
@@ -102,7 +152,7 @@ handoff-clock-latency:
 	@for level in $(PART) $(TOP); do \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    DESIGN=$$level BUILD=$(FLOW)/$$level FLOW_DIR=flow THREADS=$(HANDOFF_THREADS) CORNER=$$corner \
-	    SPEF=$(HANDOFF)/spef/$${level}_$$corner.spef OUT=$(HANDOFF_TIMING)/clock_latency.tsv \
+	    STAGE=$(HANDOFF_STAGE) SPEF=$(HANDOFF)/spef/$${level}_$$corner.spef OUT=$(HANDOFF_TIMING)/clock_latency.tsv \
 	    VIEW_SCRIPT=scripts/handoff/clock_latency.tcl \
 	      openroad -no_init -no_splash -exit scripts/handoff/session.tcl > $(HANDOFF_TIMING)/clock_latency_$${level}_$$corner.log 2>&1 \
 	      || { tail -n 5 $(HANDOFF_TIMING)/clock_latency_$${level}_$$corner.log; exit 1; }; \
@@ -114,8 +164,8 @@ handoff-clock-latency:
 # Every memory and clock-gate wrapper of the sky130 reference netlist against
 # the same wrapper in the final netlists of both levels, for the port table.
 PORT_TABLE_REFERENCE ?= build/reference/quorn_fld.v
-PORT_TABLE_TOP ?= $(FLOW)/$(TOP)/6_final.v
-PORT_TABLE_PART ?= $(FLOW)/$(PART)/6_final.v
+PORT_TABLE_TOP ?= $(FLOW)/$(TOP)/$(HANDOFF_STAGE).v
+PORT_TABLE_PART ?= $(FLOW)/$(PART)/$(HANDOFF_STAGE).v
 
 .PHONY: check-port-table
 check-port-table:

@@ -3,7 +3,7 @@ source $::env(FLOW_DIR)/common.tcl
 # A routed level as sign-off times it: functional SDC, propagated clocks and
 # the SPEF of the corner.
 set corner $::env(CORNER)
-read_stage 6_final.odb $corner
+read_stage $::env(STAGE).odb $corner
 read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_constraints constraints/$design.func.sdc

@@ -4,7 +4,7 @@ source scripts/handoff/port_timing.tcl
 # The routed database and its SPEF, timed as sign-off times them, but with
 # the port delays and conditions of the model session.
 set corner $::env(CORNER)
-read_stage 6_final.odb $corner
+read_stage $::env(STAGE).odb $corner
 read_spef $::env(SPEF)
 
 create_port_clocks

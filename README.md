@@ -88,7 +88,8 @@ KLayout, SymbiYosys with Yices (the mutant proofs), Python 3 with NumPy, and the
 | `make part-place`, `make top-place` | each level's flow through global placement |
 | `make part-gds`, `make top-gds` | each level through clock tree, routing, ECO, the ECO's mend round, fill and GDS |
 | `make part-abstract`, `make top-abstract` | each level's LEF and timing views |
-| `make handoff` | every signed-off view of both levels in build/handoff with a manifest; fails on a view not from the signed-off database |
+| `make handoff` | every signed-off view of both levels in build/handoff with a manifest, and an SDC per mode and corner with the port references resolved; fails on a view not from the signed-off database or an SDC port group that does not time within 5 ps of sign-off |
+| `make check-handoff-sdc`, `make check-sdc-budget` | the hand-off's SDCs against sign-off per port group; the same on a copy with one budget moved, which must fail |
 | `make check-handoff-timing`, `make handoff-clock-latency` | the hand-off's timing models against the routed levels per port group; each level's clock insertion delay |
 | `make check-port-table` | every memory and clock-gate wrapper of the sky130 reference against the final netlists |
 | `make -j2 signoff` | both levels from the RTL to GDS, `signoff run --record` on each, then every own check; fails unless both give SIGNOFF PASS and every check passes (runs 023 to 026: both PASS, every check passes) |
