@@ -6,6 +6,8 @@
 
 CHECKS := build/checks
 SCAN_STAGE ?= 3_place
+SCAN_PART_FLOW ?= build/flow/fld_part
+SCAN_TOP_FLOW ?= build/flow/quorn_fld
 
 # SCAN SHIFT
 # The top links the partition's netlist and its chain lengths, so the
@@ -14,11 +16,11 @@ SCAN_STAGE ?= 3_place
 check-scan: check-scan-part check-scan-top
 
 check-scan-part:
-	python3 scripts/scan_shift/scan_shift.py --level fld_part --odb build/flow/fld_part/$(SCAN_STAGE).odb \
+	python3 scripts/scan_shift/scan_shift.py --level fld_part --odb $(SCAN_PART_FLOW)/$(SCAN_STAGE).odb \
 	  --out $(CHECKS)/scan_shift/fld_part
 
 check-scan-top: check-scan-part
-	python3 scripts/scan_shift/scan_shift.py --level quorn_fld --odb build/flow/quorn_fld/$(SCAN_STAGE).odb \
+	python3 scripts/scan_shift/scan_shift.py --level quorn_fld --odb $(SCAN_TOP_FLOW)/$(SCAN_STAGE).odb \
 	  --part $(CHECKS)/scan_shift/fld_part --out $(CHECKS)/scan_shift/quorn_fld
 
 # UNKNOWN OUTPUTS

@@ -12,11 +12,13 @@
 HANDOFF := build/handoff
 HANDOFF_THREADS := 3
 
-# The database stage and each level's sign-off configuration (its folder under
-# build/signoff) that the hand-off is taken from.
+# The database stage, the suffix of each level's folder under build/flow and
+# each level's sign-off configuration (its folder under build/signoff) that
+# the hand-off is taken from. Release 1.1 sets HANDOFF_SUFFIX=_1_1.
 HANDOFF_STAGE ?= 6_final
-HANDOFF_SIGNOFF_PART ?= $(PART)
-HANDOFF_SIGNOFF_TOP ?= $(TOP)
+HANDOFF_SUFFIX ?=
+HANDOFF_SIGNOFF_PART ?= $(PART)$(HANDOFF_SUFFIX)
+HANDOFF_SIGNOFF_TOP ?= $(TOP)$(HANDOFF_SUFFIX)
 HANDOFF_SIGNOFF_NAMES = --signoff-name=$(PART)=$(HANDOFF_SIGNOFF_PART) --signoff-name=$(TOP)=$(HANDOFF_SIGNOFF_TOP)
 
 # The views are taken as they stand. Each must be the file that sign-off read
@@ -30,7 +32,7 @@ HANDOFF_SDC_BOUND := 0.005
 .PHONY: handoff
 handoff:
 	python3 scripts/handoff/collect.py --flow $(FLOW) --signoff build/signoff --out $(HANDOFF) \
-	  --work build/handoff_check --threads $(HANDOFF_THREADS) --stage $(HANDOFF_STAGE) $(HANDOFF_SIGNOFF_NAMES) \
+	  --work build/handoff_check --threads $(HANDOFF_THREADS) --stage $(HANDOFF_STAGE) --folder-suffix "$(HANDOFF_SUFFIX)" $(HANDOFF_SIGNOFF_NAMES) \
 	  --bound $(HANDOFF_SDC_BOUND) $(PART) $(TOP)
 
 # HAND-OFF SDC
@@ -92,7 +94,7 @@ check-handoff-timing:
 	      openroad -threads $(HANDOFF_THREADS) -no_init -no_splash -exit scripts/handoff/timing_model.tcl \
 	      > $(HANDOFF_TIMING)/$${level}_$$corner.model.log 2>&1 \
 	      || { tail -n 5 $(HANDOFF_TIMING)/$${level}_$$corner.model.log; echo "FAIL $$level $$corner: model session"; }; \
-	    DESIGN=$$level OCV=$(HANDOFF_OCV) BUILD=$(FLOW)/$$level FLOW_DIR=flow THREADS=$(HANDOFF_THREADS) CORNER=$$corner \
+	    DESIGN=$$level OCV=$(HANDOFF_OCV) BUILD=$(FLOW)/$$level$(HANDOFF_SUFFIX) FLOW_DIR=flow THREADS=$(HANDOFF_THREADS) CORNER=$$corner \
 	    STAGE=$(HANDOFF_STAGE) SPEF=$(HANDOFF)/spef/$${level}_$$corner.spef OUT=$(HANDOFF_TIMING)/$${level}_$$corner.routed.tsv \
 	    VIEW_SCRIPT=scripts/handoff/timing_routed.tcl \
 	      openroad -no_init -no_splash -exit scripts/handoff/session.tcl \
@@ -151,7 +153,7 @@ handoff-clock-latency:
 	@printf 'level\tcorner\tclock\tsinks\tcount\tmin_ns\tmean_ns\tmax_ns\n' > $(HANDOFF_TIMING)/clock_latency.tsv
 	@for level in $(PART) $(TOP); do \
 	  for corner in $(HANDOFF_CORNERS); do \
-	    DESIGN=$$level BUILD=$(FLOW)/$$level FLOW_DIR=flow THREADS=$(HANDOFF_THREADS) CORNER=$$corner \
+	    DESIGN=$$level BUILD=$(FLOW)/$$level$(HANDOFF_SUFFIX) FLOW_DIR=flow THREADS=$(HANDOFF_THREADS) CORNER=$$corner \
 	    STAGE=$(HANDOFF_STAGE) SPEF=$(HANDOFF)/spef/$${level}_$$corner.spef OUT=$(HANDOFF_TIMING)/clock_latency.tsv \
 	    VIEW_SCRIPT=scripts/handoff/clock_latency.tcl \
 	      openroad -no_init -no_splash -exit scripts/handoff/session.tcl > $(HANDOFF_TIMING)/clock_latency_$${level}_$$corner.log 2>&1 \
@@ -164,8 +166,8 @@ handoff-clock-latency:
 # Every memory and clock-gate wrapper of the sky130 reference netlist against
 # the same wrapper in the final netlists of both levels, for the port table.
 PORT_TABLE_REFERENCE ?= build/reference/quorn_fld.v
-PORT_TABLE_TOP ?= $(FLOW)/$(TOP)/$(HANDOFF_STAGE).v
-PORT_TABLE_PART ?= $(FLOW)/$(PART)/$(HANDOFF_STAGE).v
+PORT_TABLE_TOP ?= $(FLOW)/$(TOP)$(HANDOFF_SUFFIX)/$(HANDOFF_STAGE).v
+PORT_TABLE_PART ?= $(FLOW)/$(PART)$(HANDOFF_SUFFIX)/$(HANDOFF_STAGE).v
 
 .PHONY: check-port-table
 check-port-table:

@@ -3,11 +3,12 @@
 ##                            TopMetal2 spacing and the floorplan of each level. Fails unless both levels give
 ##                            SIGNOFF PASS and every check passes. With -j 2 the partition's sign-off runs beside the
 ##                            top's flow.
-## release                    the release run: make signoff, then sign-off's release bars on both levels (against the
-##                            figures that the run recorded), the top's LEF and timing views, the hand-off of both
-##                            levels with its timing against the routed levels and each level's clock latency, and
-##                            the sky130 reference with its bench runs and the port table. Run it as make -j3 release:
-##                            the reference then builds beside the flow. Fails unless every step passes.
+## release-1-0                the release run of release 1.0: make signoff, then sign-off's release bars on both
+##                            levels (against the figures that the run recorded), the top's LEF and timing views, the
+##                            hand-off of both levels with its timing against the routed levels and each level's clock
+##                            latency, and the sky130 reference with its bench runs and the port table. Run it as
+##                            make -j3 release-1-0: the reference then builds beside the flow. Fails unless every step
+##                            passes.
 
 SIGNOFF_JOBS ?= 6
 SIGNOFF_LOG := build/checks/signoff
@@ -85,7 +86,7 @@ define release_level
 	  && tail -n 1 $(SIGNOFF_LOG)/release-$(1).log | grep -q '^SIGNOFF PASS')
 endef
 
-.PHONY: release release-levels release-views release-reference
+.PHONY: release-1-0 release-levels release-views release-reference
 release-reference:
 	@rm -f $(SIGNOFF_LOG)/reference.status $(SIGNOFF_LOG)/reference-sim.status
 	$(call step,reference,$(MAKE) --no-print-directory reference)
@@ -104,5 +105,5 @@ release-views: signoff release-reference
 	$(call step,handoff-clock-latency,$(MAKE) --no-print-directory handoff-clock-latency)
 	$(call step,check-port-table,$(MAKE) --no-print-directory check-port-table)
 
-release: release-levels release-views
+release-1-0: release-levels release-views
 	$(call summary,$(SIGNOFF_STEPS) $(RELEASE_STEPS),release.txt)

@@ -88,6 +88,7 @@ set scan_ports {16 17 18 19 20}
 set sync_first_stage {stage1}
 
 # TIMING VIEWS
-set part_build build/flow/fld_part
+# Release 1.1 builds the top on the recovered partition (PART_BUILD).
+set part_build [expr {[info exists ::env(PART_BUILD)] ? $::env(PART_BUILD) : "build/flow/fld_part"}]
 set block_views [list fld_part [list lef $part_build/fld_part.lef \
   slow $part_build/fld_part_slow.lib typ $part_build/fld_part_typ.lib fast $part_build/fld_part_fast.lib]]

@@ -27,8 +27,8 @@ def spef_body(path):
         return hashlib.sha256(b"".join(line for line in stream if not line.startswith(b"*DATE"))).hexdigest()
 
 
-def views(flow, level, stage):
-    base = os.path.join(flow, level)
+def views(folder, level, stage):
+    base = folder
     listed = [
         (f"gds/{level}.gds", "GDS, merged with the kit's cells and memories", f"{base}/{stage}.gds", None),
         (f"lef/{level}.lef", "LEF abstract", f"{base}/{level}.lef", "lef"),
@@ -75,7 +75,7 @@ def regenerate(level, odb, work, threads, stage, log):
     return written
 
 
-def resolve_sdcs(level, odb, flow, work, threads, stage, log):
+def resolve_sdcs(level, odb, folder, work, threads, stage, log):
     """Each mode's SDC at each corner, with its port references as sign-off resolves them there."""
     written = {}
     for mode in MODES:
@@ -84,7 +84,7 @@ def resolve_sdcs(level, odb, flow, work, threads, stage, log):
             if os.path.exists(path):
                 os.remove(path)
             settings = {"MODE": mode, "CORNER": corner, "SDC": f"constraints/{level}.{mode}.sdc",
-                        "SPEF": os.path.join(flow, level, f"{stage}_{corner}.spef"), "OUT": path}
+                        "SPEF": os.path.join(folder, f"{stage}_{corner}.spef"), "OUT": path}
             session(level, work, threads, stage, f"sdc_{mode}_{corner}", "scripts/handoff/resolve_sdc.tcl", settings, log,
                     f"constraints/{level}.{mode}.sdc on {odb}")
             written[(mode, corner)] = path
@@ -99,6 +99,7 @@ def main():
     parser.add_argument("--work", default="build/handoff_check")
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--stage", default="6_final")
+    parser.add_argument("--folder-suffix", default="", help="each level's folder under --flow is LEVEL followed by this")
     parser.add_argument("--signoff-name", action="append", default=[], metavar="LEVEL=NAME")
     parser.add_argument("--bound", type=float, default=0.005)
     parser.add_argument("levels", nargs="+")
@@ -137,7 +138,7 @@ def main():
     # DATABASES
     databases = {}
     for level, (path, verdict, report) in reports.items():
-        odb = os.path.join(args.flow, level, f"{args.stage}.odb")
+        odb = os.path.join(args.flow, level + args.folder_suffix, f"{args.stage}.odb")
         signed = report.get("inputs", {}).get(odb)
         if signed is None:
             fault(f"{level}: sign-off read no {odb}")
@@ -154,7 +155,8 @@ def main():
         if level not in databases:
             continue
         odb, signed = databases[level]
-        listed = views(args.flow, level, args.stage)
+        folder = os.path.join(args.flow, level + args.folder_suffix)
+        listed = views(folder, level, args.stage)
         constraints = [f"constraints/{level}.{mode}.sdc" for mode in MODES]
         missing = [source for source in [source for _, _, source, _ in listed] + constraints if not os.path.exists(source)]
         for source in missing:
@@ -184,7 +186,7 @@ def main():
             digest = sha256(source)
             if (level, digest) not in recorded.get(source, []):
                 fault(f"{level}: {source} is not the file that the sign-off run of {level} read")
-        resolved = resolve_sdcs(level, odb, args.flow, work, args.threads, args.stage, print)
+        resolved = resolve_sdcs(level, odb, folder, work, args.threads, args.stage, print)
         for (mode, corner), path in resolved.items():
             if not os.path.exists(path):
                 fault(f"{level}: the {mode} SDC at {corner} could not be written (see {work}/sdc_{mode}_{corner}.log)")

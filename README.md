@@ -19,6 +19,10 @@ corner, and the sky130 reference netlist passed all 12 bench runs (runs/026-rele
 figures below come from run 026 unless a row names another. The RTL is frozen at commit 216dc6b, apart from the
 memory wrapper's simulation-only reset input of run 015.
 
+Release 1.1, a drop-in replacement that lowers the power by an ECO on the 1.0 databases, is in preparation. Run
+027 splits release 1.0's power by kind of cell and judges the recovery on the 1.0 partition; the recovery stage
+(flow/recover.tcl) and the 1.1 sign-off configurations are in place, and no 1.1 figure is released yet.
+
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | partition setup at slow 1.08 V 125 C | 8.695 ns, 260 ps uncertainty, 5% OCV | +0.079 ns | run 026, partition sign-off |
@@ -93,7 +97,11 @@ KLayout, SymbiYosys with Yices (the mutant proofs), Python 3 with NumPy, and the
 | `make check-handoff-timing`, `make handoff-clock-latency` | the hand-off's timing models against the routed levels per port group; each level's clock insertion delay |
 | `make check-port-table` | every memory and clock-gate wrapper of the sky130 reference against the final netlists |
 | `make -j2 signoff` | both levels from the RTL to GDS, `signoff run --record` on each, then every own check; fails unless both give SIGNOFF PASS and every check passes (runs 023 to 026: both PASS, every check passes) |
-| `make -j3 release` | the release run: `make signoff`, then `signoff run --release` on both levels, the top's views and the hand-off with its timing check and clock latency, and the sky130 reference with its bench runs and the port table; fails unless every step passes (run 026: every step passes; runs 024 and 025 failed only the hand-off timing check) |
+| `make -j3 release-1-0` | the release run of release 1.0: `make signoff`, then `signoff run --release` on both levels, the top's views and the hand-off with its timing check and clock latency, and the sky130 reference with its bench runs and the port table; fails unless every step passes (run 026, as `make -j3 release` of commit 3f385f3: every step passes) |
+| `make part-recover`, `make top-recover` | release 1.1: the power recovery stage on each level's signed-off 1.0 database, in build/flow/LEVEL_1_1 (the top on the recovered partition's views) |
+| `make -j2 signoff-1-1` | both recovered levels, `signoff run --record` on signoff/fld_part_1_1.toml and signoff/quorn_fld_1_1.toml, then every own check on the recovered levels |
+| `make -j3 release` | the release run of release 1.1: `make signoff-1-1`, then `signoff run --release` on both 1.1 configurations, the hand-off of the recovered levels with its checks, and the sky130 reference with its bench runs and the port table; fails unless every step passes |
+| `python3 scripts/power_breakdown.py build/signoff/LEVEL/power/instances.tsv` | a level's sign-off power by kind of cell and by master |
 | `make check-floorplan-part`, `make check-floorplan-top` | floorplan and scan targets of a placed level |
 | `make check-scan`, `make check-x` | scan shift through every chain, four-state run of the RTL |
 | `make check-collision`, `make check-mutant-proofs` | the same-word assertion firing on a copy with the loop's forwarding broken; equivalence proofs of surviving mutants and the drain rule that one of them needs |
