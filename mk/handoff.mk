@@ -94,7 +94,7 @@ check-handoff-timing:
 	      openroad -threads $(HANDOFF_THREADS) -no_init -no_splash -exit scripts/handoff/timing_model.tcl \
 	      > $(HANDOFF_TIMING)/$${level}_$$corner.model.log 2>&1 \
 	      || { tail -n 5 $(HANDOFF_TIMING)/$${level}_$$corner.model.log; echo "FAIL $$level $$corner: model session"; }; \
-	    DESIGN=$$level OCV=$(HANDOFF_OCV) BUILD=$(FLOW)/$$level$(HANDOFF_SUFFIX) FLOW_DIR=flow THREADS=$(HANDOFF_THREADS) CORNER=$$corner \
+	    DESIGN=$$level OCV=$(HANDOFF_OCV) BUILD=$(FLOW)/$${level}$(HANDOFF_SUFFIX) FLOW_DIR=flow THREADS=$(HANDOFF_THREADS) CORNER=$$corner \
 	    STAGE=$(HANDOFF_STAGE) SPEF=$(HANDOFF)/spef/$${level}_$$corner.spef OUT=$(HANDOFF_TIMING)/$${level}_$$corner.routed.tsv \
 	    VIEW_SCRIPT=scripts/handoff/timing_routed.tcl \
 	      openroad -no_init -no_splash -exit scripts/handoff/session.tcl \
@@ -153,7 +153,7 @@ handoff-clock-latency:
 	@printf 'level\tcorner\tclock\tsinks\tcount\tmin_ns\tmean_ns\tmax_ns\n' > $(HANDOFF_TIMING)/clock_latency.tsv
 	@for level in $(PART) $(TOP); do \
 	  for corner in $(HANDOFF_CORNERS); do \
-	    DESIGN=$$level BUILD=$(FLOW)/$$level$(HANDOFF_SUFFIX) FLOW_DIR=flow THREADS=$(HANDOFF_THREADS) CORNER=$$corner \
+	    DESIGN=$$level BUILD=$(FLOW)/$${level}$(HANDOFF_SUFFIX) FLOW_DIR=flow THREADS=$(HANDOFF_THREADS) CORNER=$$corner \
 	    STAGE=$(HANDOFF_STAGE) SPEF=$(HANDOFF)/spef/$${level}_$$corner.spef OUT=$(HANDOFF_TIMING)/clock_latency.tsv \
 	    VIEW_SCRIPT=scripts/handoff/clock_latency.tcl \
 	      openroad -no_init -no_splash -exit scripts/handoff/session.tcl > $(HANDOFF_TIMING)/clock_latency_$${level}_$$corner.log 2>&1 \

@@ -370,6 +370,51 @@ with each corner in a session of its own. Cell area leaves out the macros and th
      - 0
      - 0 (sign-off)
      - 522,955
+   * - 028
+     - fld_part
+     - release 1.1 power recovery on run 026's database, attempt 1: chains rebuilt to their arrival, SIGNOFF PASS with --record, 24.13 mW
+     - +0.123
+     - 0
+     - +0.174 / +0.078
+     - 0
+     - 0 (sign-off)
+     - 336,510
+   * - 028
+     - fld_part
+     - attempt 2: chains tuned in order of arrival, hold repaired to 0.1 ns, SIGNOFF PASS with --record, 24.14 mW
+     - +0.117
+     - 0
+     - +0.178 / +0.094
+     - 0
+     - 0 (sign-off)
+     - 336,858
+   * - 028
+     - fld_part
+     - attempt 3: buffers sized for their routed loads, hold repaired to 0.12 ns, SIGNOFF PASS with --record, 24.16 mW
+     - +0.114
+     - 0
+     - +0.178 / +0.115
+     - 0
+     - 0 (sign-off)
+     - 337,382
+   * - 029
+     - quorn_fld
+     - release 1.1 power recovery on run 026's database, attempt 2 (attempt 1: hold +0.043 ns at fast), not signed off
+     - +0.216 (flow)
+     - 0
+     - +0.247 / +0.060 (flow)
+     - 0
+     - 0 (flow)
+     - 498,630
+   * - 029
+     - quorn_fld
+     - attempt 3, on the partition of attempt 3: SIGNOFF PASS with --record, 135.47 mW with the partitions
+     - +0.112
+     - 0
+     - +0.247 / +0.083
+     - 0
+     - 0 (sign-off)
+     - 499,929
 
 Records: ``001-first-synthesis.rst``, ``002-test-inputs-at-placement.rst``, ``003-top-port-buffers.rst``,
 ``004-placed-levels.rst``, ``008-outline-at-rtl-freeze.rst``, ``009-partition-congestion.rst``,
@@ -378,8 +423,9 @@ Records: ``001-first-synthesis.rst``, ``002-test-inputs-at-placement.rst``, ``00
 ``015-same-word-assertion-after-reset.rst``, ``016-sample-strip-early-memory-clocks-and-eco-mend.rst``,
 ``017-make-signoff-from-a-clean-checkout.rst``, ``018-signoff-of-the-mended-layouts.rst``,
 ``019-wire-limit-endpoint-hold-and-make-signoff.rst``, ``020-scaled-estimates-pin-budget-and-clock-root.rst``, ``023-make-signoff-both-levels-pass.rst``,
-``024-release-run-of-332cbeb.rst``, ``025-release-run-of-0321506.rst`` and
-``026-release-1.0-run-of-3f385f3.rst``. Records 005, 006 and
+``024-release-run-of-332cbeb.rst``, ``025-release-run-of-0321506.rst``,
+``026-release-1.0-run-of-3f385f3.rst``, ``027-power-of-release-1.0-and-trials.rst``,
+``028-partition-power-recovery.rst`` and ``029-top-power-recovery.rst``. Records 005, 006 and
 007 cover the scan and unknown-output checks, the flat timing and TopMetal2 checks, and the channel-table size. The
 placed levels are in ``fld_part-place.png`` and ``quorn_fld-place.png``, with cells in blue, macros in grey, and the
 areas closed to cells (macros, partitions, halos and channels) hatched. The routed levels are ``fld_part-route.png``

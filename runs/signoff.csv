@@ -14,6 +14,21 @@ fld_part,setup_slack_ns,0.07941
 fld_part,synth_cells,18292
 fld_part,timed_endpoints,9116
 fld_part,wire_length_um,1.19441e+06
+fld_part_1_1,bench_cycles,14650
+fld_part_1_1,bench_sample_rate_msps,460
+fld_part_1_1,bench_window_cycles,8704
+fld_part_1_1,cell_area_um2,337382
+fld_part_1_1,core_area_um2,1.25116e+06
+fld_part_1_1,die_area_um2,1.25227e+06
+fld_part_1_1,excepted_endpoints,0
+fld_part_1_1,exceptions,4
+fld_part_1_1,hold_slack_ns,0.115242
+fld_part_1_1,period_ns,8.695
+fld_part_1_1,power_mw,24.1566
+fld_part_1_1,setup_slack_ns,0.113913
+fld_part_1_1,synth_cells,18292
+fld_part_1_1,timed_endpoints,9116
+fld_part_1_1,wire_length_um,1.19595e+06
 quorn_fld,bench_cycles,14650
 quorn_fld,bench_sample_rate_msps,460
 quorn_fld,bench_window_cycles,8704
@@ -30,3 +45,19 @@ quorn_fld,setup_slack_ns,0.07292
 quorn_fld,synth_cells,14017
 quorn_fld,timed_endpoints,20348
 quorn_fld,wire_length_um,2.83384e+06
+quorn_fld_1_1,bench_cycles,14650
+quorn_fld_1_1,bench_sample_rate_msps,460
+quorn_fld_1_1,bench_window_cycles,8704
+quorn_fld_1_1,cell_area_um2,499929
+quorn_fld_1_1,core_area_um2,7.94977e+06
+quorn_fld_1_1,die_area_um2,8.17285e+06
+quorn_fld_1_1,excepted_endpoints,318
+quorn_fld_1_1,exceptions,14
+quorn_fld_1_1,hold_slack_ns,0.082974
+quorn_fld_1_1,max_delays_ns,66.085
+quorn_fld_1_1,period_ns,8.695
+quorn_fld_1_1,power_mw,135.466
+quorn_fld_1_1,setup_slack_ns,0.112166
+quorn_fld_1_1,synth_cells,14017
+quorn_fld_1_1,timed_endpoints,20348
+quorn_fld_1_1,wire_length_um,2.83868e+06

@@ -19,9 +19,31 @@ corner, and the sky130 reference netlist passed all 12 bench runs (runs/026-rele
 figures below come from run 026 unless a row names another. The RTL is frozen at commit 216dc6b, apart from the
 memory wrapper's simulation-only reset input of run 015.
 
-Release 1.1, a drop-in replacement that lowers the power by an ECO on the 1.0 databases, is in preparation. Run
-027 splits release 1.0's power by kind of cell and judges the recovery on the 1.0 partition; the recovery stage
-(flow/recover.tcl) and the 1.1 sign-off configurations are in place, and no 1.1 figure is released yet.
+**Release 1.1 is in preparation, not released.** It is a drop-in replacement that lowers the power by an ECO on the
+1.0 databases (flow/recover.tcl): the clock trees' dummy loads are removed, their leaves and delay-chain links
+are sized for their routed loads, and the delay chains to the memories and clock gates are rebuilt from fewer and
+smaller buffers to the arrival that they had. Function, outline, pins, port budgets and clock latency stay, and
+sign-off's frozen check holds ports, pins, pin order, outline and logic to 1.0. On a development build that started
+from run 026's databases, with the scripts of commit e9b76ad, both 1.1 configurations gave `SIGNOFF PASS` with
+`--record` (runs 028 and 029), and every own check of `make signoff-1-1` and the hand-off of the recovered levels
+passed (the hand-off timing check after a fix of its make rule, below). The release run of 1.1 from a clean
+checkout (`make -j3 release`) has not been made yet, so the hand-off and the integration notes stay release 1.0's.
+
+| Release 1.1 target | Goal | Release 1.0 (run 026) | 1.1, development build | Source |
+|---|---|---|---|---|
+| partition power on the workload at typical | at most 24.2 mW | 26.95 mW | 24.16 mW (-10.4%) | run 028, attempt 3 |
+| top power with its four partitions | at most 137.8 mW | 153.12 mW | 135.47 mW (-11.5%) | run 029, attempt 3 |
+| partition setup / hold | within 10 ps of 1.0 or better | +0.079 / +0.068 ns | +0.114 / +0.115 ns | run 028 |
+| top setup / hold | within 10 ps of 1.0 or better | +0.073 / +0.084 ns | +0.112 / +0.083 ns | run 029 |
+| mean clock arrival of the registers at slow | within 0.10 ns of 1.0 | partition 1.479 ns, top 3.031 ns | 1.552 ns (+0.073), 3.066 ns (+0.034) | runs 028 and 029, sign-off |
+| clock slew at typical | 150 ps | 123 ps, 57 ps | 123 ps, 79 ps | runs 028 and 029, sign-off |
+| frozen ports, pins, pin order, outline, logic | unchanged | | pass at both levels; 0 cells moved | runs 028 and 029, sign-off |
+| own checks of make signoff on the 1.1 levels | all pass | all pass | all pass | build/checks_1_1/signoff/summary.txt |
+| hand-off SDCs against sign-off | within 5 ps per port group | 0.007 ps (run 026's hand-off) | 0.006 ps, 162 figures | `make release-1-1-handoff` |
+
+The partition's power goal is met by 0.04 mW. Where the savings came from is in runs 028 and 029: at the partition
+the tree's leaves save 2.12 mW, the delay chains 0.42 mW and the dummy loads 0.23 mW; at the top the leaves save
+4.79 mW, the chains 1.02 mW and the dummy loads 0.61 mW, and each partition another 2.79 mW.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
