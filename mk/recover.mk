@@ -3,10 +3,10 @@
 ## part-recover-views, top-recover-views   GDS, final timing reports, LEF and timing views of a recovered level
 ## recover-layout             both recovered levels with their views
 ## part-recover-image, top-recover-image   picture of a recovered level (build/flow/LEVEL_1_1/6_final.png)
-## release                    release 1.1: make signoff-1-1, then sign-off's release bars on both 1.1 configurations,
-##                            the hand-off of the recovered levels with its checks and clock latency, and the sky130
-##                            reference with its bench runs and the port table. Run it as make -j3 release. Fails
-##                            unless every step passes.
+## release                    release 1.1: make signoff-1-1, then sign-off's release bars on both 1.1 configurations
+##                            side by side, the hand-off of the recovered levels with its checks and clock latency,
+##                            and the sky130 reference with its bench runs and the port table. Run it as
+##                            make -j3 release. Fails unless every step passes.
 ## signoff-1-1                release 1.1: both recovered levels from the signed-off databases, `signoff run --record`
 ##                            on each 1.1 configuration, then the checks of make signoff on the recovered levels
 
@@ -129,14 +129,21 @@ HANDOFF11 := HANDOFF=build/handoff_1_1 HANDOFF_TIMING=build/handoff_timing_1_1 H
 RELEASE11_STEPS := reference reference-sim release-$(PART)_1_1 release-$(TOP)_1_1 handoff check-handoff-timing \
   handoff-clock-latency check-port-table
 
-.PHONY: release release-1-1 release-1-1-levels release-1-1-views release-1-1-steps
-release-1-1-levels: signoff-1-1
-	@$(MAKE) --no-print-directory release-1-1-steps $(SETTINGS11) RELEASE_DIR=$(RELEASE11_DIR)
+# The two release sign-offs run side by side under -j3, since the top's
+# takes the partition's --record run as its proof.
+.PHONY: release release-1-1 release-1-1-levels release-1-1-part release-1-1-top release-1-1-level release-1-1-views
+release-1-1-part release-1-1-top: signoff-1-1
+release-1-1-part:
+	@$(MAKE) --no-print-directory release-1-1-level LEVEL11=$(PART)_1_1 $(SETTINGS11) RELEASE_DIR=$(RELEASE11_DIR)
 
-release-1-1-steps:
-	@rm -f $(SIGNOFF_LOG)/release-*.status
-	$(call release_level,$(PART)_1_1)
-	$(call release_level,$(TOP)_1_1)
+release-1-1-top:
+	@$(MAKE) --no-print-directory release-1-1-level LEVEL11=$(TOP)_1_1 $(SETTINGS11) RELEASE_DIR=$(RELEASE11_DIR)
+
+release-1-1-levels: release-1-1-part release-1-1-top
+
+release-1-1-level:
+	@rm -f $(SIGNOFF_LOG)/release-$(LEVEL11).*
+	$(call release_level,$(LEVEL11))
 
 .PHONY: release-1-1-reference
 release-1-1-reference:

@@ -205,7 +205,12 @@ Every mean moved by 0.073 ns or less, against the 0.10 ns that the chip plans wi
 moved most, by their own leaves, and the top's registers and the partitions' pins moved 0.034 ns and 0.010 ns at
 slow, so the cross-level budgets keep their margins (``make check-clock-levels`` passes).
 
-Not run here: ``signoff run --release`` on the 1.1 configurations, and the release run from a clean checkout, which
-rebuilds the 1.0 databases first. The layout pictures under runs/ are of release 1.0. At their scale the recovered
+Then ``signoff run signoff/LEVEL.toml --release -j 6 --out build/release_1_1/LEVEL`` ran on both 1.1
+configurations side by side, against the figures that the ``--record`` runs had written into runs/signoff.csv::
+
+   SIGNOFF PASS fld_part_1_1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS quorn_fld_1_1: 32 passed; not applicable: rebuilt, faults
+
+Not run here: the release run from a clean checkout, which rebuilds the 1.0 databases first. The layout pictures under runs/ are of release 1.0. At their scale the recovered
 levels look the same, since no cell moved and 2% of the partition's cells and 4% of the top's were resized,
 removed or added.

@@ -25,7 +25,7 @@ are sized for their routed loads, and the delay chains to the memories and clock
 smaller buffers to the arrival that they had. Function, outline, pins, port budgets and clock latency stay, and
 sign-off's frozen check holds ports, pins, pin order, outline and logic to 1.0. On a development build that started
 from run 026's databases, with the scripts of commit e9b76ad, both 1.1 configurations gave `SIGNOFF PASS` with
-`--record` (runs 028 and 029), and every own check of `make signoff-1-1` and the hand-off of the recovered levels
+`--record` (30 and 31 checks) and then with `--release` (31 and 32 checks; runs 028 and 029), and every own check of `make signoff-1-1` and the hand-off of the recovered levels
 passed (the hand-off timing check after a fix of its make rule, below). The release run of 1.1 from a clean
 checkout (`make -j3 release`) has not been made yet, so the hand-off and the integration notes stay release 1.0's.
 
@@ -122,7 +122,7 @@ KLayout, SymbiYosys with Yices (the mutant proofs), Python 3 with NumPy, and the
 | `make -j3 release-1-0` | the release run of release 1.0: `make signoff`, then `signoff run --release` on both levels, the top's views and the hand-off with its timing check and clock latency, and the sky130 reference with its bench runs and the port table; fails unless every step passes (run 026, as `make -j3 release` of commit 3f385f3: every step passes) |
 | `make part-recover`, `make top-recover` | release 1.1: the power recovery stage on each level's signed-off 1.0 database, in build/flow/LEVEL_1_1 (the top on the recovered partition's views) |
 | `make -j2 signoff-1-1` | both recovered levels, `signoff run --record` on signoff/fld_part_1_1.toml and signoff/quorn_fld_1_1.toml, then every own check on the recovered levels |
-| `make -j3 release` | the release run of release 1.1: `make signoff-1-1`, then `signoff run --release` on both 1.1 configurations, the hand-off of the recovered levels with its checks, and the sky130 reference with its bench runs and the port table; fails unless every step passes |
+| `make -j3 release` | the release run of release 1.1: the 1.0 databases, `make signoff-1-1`, then `signoff run --release` on both 1.1 configurations side by side, the hand-off of the recovered levels with its checks, and the sky130 reference with its bench runs and the port table; fails unless every step passes (not run yet from a clean checkout) |
 | `python3 scripts/power_breakdown.py build/signoff/LEVEL/power/instances.tsv` | a level's sign-off power by kind of cell and by master |
 | `make check-floorplan-part`, `make check-floorplan-top` | floorplan and scan targets of a placed level |
 | `make check-scan`, `make check-x` | scan shift through every chain, four-state run of the RTL |
