@@ -25,9 +25,10 @@ are sized for their routed loads, and the delay chains to the memories and clock
 smaller buffers to the arrival that they had. Function, outline, pins, port budgets and clock latency stay, and
 sign-off's frozen check holds ports, pins, pin order, outline and logic to 1.0. On a development build that started
 from run 026's databases, with the scripts of commit e9b76ad, both 1.1 configurations gave `SIGNOFF PASS` with
-`--record` (30 and 31 checks) and then with `--release` (31 and 32 checks; runs 028 and 029), and every own check of `make signoff-1-1` and the hand-off of the recovered levels
-passed (the hand-off timing check after a fix of its make rule, below). The release run of 1.1 from a clean
-checkout (`make -j3 release`) has not been made yet, so the hand-off and the integration notes stay release 1.0's.
+`--record` (30 and 31 checks) and then with `--release` (31 and 32 checks), and every own check of
+`make signoff-1-1` and the hand-off of the recovered levels passed, the hand-off timing check after a fix of its
+make rule (runs 028 and 029). The release run of 1.1 from a clean checkout (`make -j3 release`) has not been made
+yet, so the hand-off and the integration notes stay release 1.0's.
 
 | Release 1.1 target | Goal | Release 1.0 (run 026) | 1.1, development build | Source |
 |---|---|---|---|---|
@@ -38,8 +39,9 @@ checkout (`make -j3 release`) has not been made yet, so the hand-off and the int
 | mean clock arrival of the registers at slow | within 0.10 ns of 1.0 | partition 1.479 ns, top 3.031 ns | 1.552 ns (+0.073), 3.066 ns (+0.034) | runs 028 and 029, sign-off |
 | clock slew at typical | 150 ps | 123 ps, 57 ps | 123 ps, 79 ps | runs 028 and 029, sign-off |
 | frozen ports, pins, pin order, outline, logic | unchanged | | pass at both levels; 0 cells moved | runs 028 and 029, sign-off |
-| own checks of make signoff on the 1.1 levels | all pass | all pass | all pass | build/checks_1_1/signoff/summary.txt |
-| hand-off SDCs against sign-off | within 5 ps per port group | 0.007 ps (run 026's hand-off) | 0.006 ps, 162 figures | `make release-1-1-handoff` |
+| own checks of make signoff on the 1.1 levels | all pass | all pass | all pass | run 029 |
+| hand-off SDCs against sign-off | within 5 ps per port group | 0.007 ps (run 026's hand-off) | 0.006 ps, 162 figures | run 029 |
+| hand-off timing models against the routed levels | within 50 ps (own bound) | 0.030 ns | 0.040 ns (partition, slow) | run 029 |
 
 The partition's power goal is met by 0.04 mW. Where the savings came from is in runs 028 and 029: at the partition
 the tree's leaves save 2.12 mW, the delay chains 0.42 mW and the dummy loads 0.23 mW; at the top the leaves save
@@ -81,6 +83,11 @@ Open items:
 - Density was not checked (sign-off's DRC notes it). The GDS has filler cells but no metal or active fill, which
   is left to the chip.
 - No chip-level run has used the hand-off views (integration notes, section Not checked).
+- Release 1.1: the release run from a clean checkout has not been made, so 1.1's figures above come from a
+  development build, and the hand-off, the integration notes and the clock latency table are still release 1.0's.
+  The partition's power goal is met by 0.04 mW. Data cells and the top's long-net repeaters were not sized down
+  (`repair_timing -recover_power` crashed on the 1.0 partition, run 027), and the delay chains are tuned at slow
+  only, so they end up to 0.057 ns early at fast, which the recovery's hold repair takes back.
 
 What closed the top and its hand-off, each step measured on its own run (records 019 to 026):
 
