@@ -8,6 +8,12 @@ specification. The views are those of release 1.0, and every figure below comes 
 (``make -j3 release`` from a clean checkout of commit 3f385f3, both levels SIGNOFF PASS, every step passed) unless
 it names another run.
 
+Release 1.1 will replace these views in place. It keeps the outline, pins, ports, port budgets and function, and
+lowers the power of the block with its partitions from 153.1 to 135.5 mW. On its development build (runs 028 and
+029) the mean clock arrivals moved by at most 0.073 ns (the partition's registers at slow) and 0.034 ns at the
+top's registers, and the hand-off's timing models and SDCs passed the same checks as below. Its views are
+delivered only from its release run, which has not been made.
+
 Hand-off views
 --------------
 
