@@ -117,7 +117,8 @@ The stage's lines (build/flow/fld_part_1_1/logs/recover.log)::
    recover: 0 router violations, 0 antenna violations after 1 repair rounds
 
 The "late" figures are against the chain's target, 0.02 ns ahead of its 1.0 arrival, on the placement estimate.
-The stage took 699 s, 1 min 51 s of it in detailed routing. Sign-off (build/checks_1_1/signoff/signoff-fld_part_1_1.log)::
+The stage took 699 s, 1 min 51 s of it in detailed routing. Run again in a scratch folder from the same database
+and scripts, it wrote the same 7_recover.odb and 6_final.odb byte for byte (sha256 9073a1c7b473 and bab6ad24b496). Sign-off (build/checks_1_1/signoff/signoff-fld_part_1_1.log)::
 
    PASS  frozen       5 of 5 items passed
    PASS  power        3 of 3 items passed
