@@ -169,6 +169,16 @@ $(FLOW)/$(TOP)/$(TOP).lef: $(FLOW)/$(TOP)/6_final.odb $(SIG)/flow/abstract_lef.t
 $(FLOW)/$(TOP)/$(TOP)_%.lib: $(FLOW)/$(TOP)/6_final.odb $(SIG)/flow/timing_view.tcl.sha $(SIG)/flow/port_edges.tcl.sha $(SIG)/constraints/$(TOP).func.sdc.sha $(FLOW_COMMON)
 	$(call openroad,$(TOP),flow/timing_view.tcl,timing_view_$*,CORNER=$* ABSTRACT_STAGE=6_final)
 
+# A view from the final database and that corner's final report both write
+# 6_final_CORNER.spef in the level folder, so the view waits for the report.
+# Run side by side under -j3, the report once read the file half written.
+$(FLOW)/$(TOP)/$(TOP)_slow.lib: | $(FLOW)/$(TOP)/reports/final_slow.txt
+$(FLOW)/$(TOP)/$(TOP)_fast.lib: | $(FLOW)/$(TOP)/reports/final_fast.txt
+ifeq ($(PART_ABSTRACT),6_final)
+$(FLOW)/$(PART)/$(PART)_slow.lib: | $(FLOW)/$(PART)/reports/final_slow.txt
+$(FLOW)/$(PART)/$(PART)_fast.lib: | $(FLOW)/$(PART)/reports/final_fast.txt
+endif
+
 .PHONY: top-abstract
 top-abstract: $(FLOW)/$(TOP)/$(TOP).lef $(TOP_VIEWS)
 

@@ -55,6 +55,10 @@ $(1)/$(2).lef: $(1)/6_final.odb $(SIG)/flow/abstract_lef.tcl.sha $(FLOW_COMMON)
 
 $(1)/$(2)_%.lib: $(1)/6_final.odb $(SIG)/flow/timing_view.tcl.sha $(SIG)/flow/port_edges.tcl.sha $(SIG)/constraints/$(2).func.sdc.sha $(FLOW_COMMON)
 	$$(call openroad_in,$(2),$(1),flow/timing_view.tcl,timing_view_$$*,CORNER=$$* ABSTRACT_STAGE=6_final)
+
+# The view and the final report of a corner write the same SPEF file.
+$(1)/$(2)_slow.lib: | $(1)/reports/final_slow.txt
+$(1)/$(2)_fast.lib: | $(1)/reports/final_fast.txt
 endef
 $(eval $(call recovered_views,$(PART11),$(PART)))
 $(eval $(call recovered_views,$(TOP11),$(TOP)))
