@@ -4,15 +4,16 @@ Quorn-FLD integration notes
 Quorn-FLD is delivered as one hardened block for IHP SG13G2, ``quorn_fld``, 3,300.96 x 2,475.9 um, with the four
 partitions (``fld_part``) and 18 SRAM macros inside it. The chip instantiates the top alone. The partition's views
 are delivered too, because the top's netlist and GDS refer to them. Ports, registers and frames are in the interface
-specification. The views are those of release 1.0, and every figure below comes from its run, run 026
-(``make -j3 release`` from a clean checkout of commit 3f385f3, both levels SIGNOFF PASS, every step passed) unless
-it names another run.
+specification. The views are those of release 1.1, and every figure below comes from its run, run 030
+(``make -j3 release`` from a clean checkout of commit c67c19e, resumed once in its build folder after a fault of
+the make rules, both 1.1 configurations SIGNOFF PASS, every step passed) unless it names another run.
 
-Release 1.1 will replace these views in place. It keeps the outline, pins, ports, port budgets and function, and
-lowers the power of the block with its partitions from 153.1 to 135.5 mW. On its development build (runs 028 and
-029) the mean clock arrivals moved by at most 0.073 ns (the partition's registers at slow) and 0.034 ns at the
-top's registers, and the hand-off's timing models and SDCs passed the same checks as below. Its views are
-delivered only from its release run, which has not been made.
+Release 1.1 replaces release 1.0 (commit 3f385f3, run 026) in place. It is an ECO on 1.0's signed-off databases
+that changes only the sizes and number of buffers, mostly in the clock trees, and keeps the outline, pins, ports,
+port budgets, function and register names, so that the LEF of each level is 1.0's file. The block with its
+partitions takes 135.5 mW on the workload at typical instead of 153.1 mW. The mean clock arrivals moved by at most
+0.073 ns (the partition's registers at slow) and 0.034 ns at the top's registers (section Clocks), and the
+timing models and SDCs pass the same checks as 1.0's did.
 
 Hand-off views
 --------------
@@ -30,7 +31,11 @@ behind. The database stage and each level's sign-off configuration are make vari
 ``6_final``) and ``HANDOFF_SIGNOFF_PART`` and ``HANDOFF_SIGNOFF_TOP`` (default the level's name, the folder under
 build/signoff/).
 
-.. list-table:: Hand-off of run 026 (sha256 abbreviated; build/handoff/manifest.tsv has it whole)
+Release 1.1's hand-off is made the same way from the recovered levels (build/flow/LEVEL_1_1 and their sign-off
+under build/signoff/LEVEL_1_1) into build/handoff_1_1 by ``make release-1-1-handoff``, which ``make release`` runs
+after both 1.1 sign-offs. It times the views and reports the clock latency as below.
+
+.. list-table:: Hand-off of release 1.1, run 030 (sha256 abbreviated; build/handoff_1_1/manifest.tsv has it whole)
    :header-rows: 1
    :widths: 26 38 14 22
 
@@ -40,64 +45,70 @@ build/signoff/).
      - made by
    * - gds/quorn_fld.gds
      - GDS of the top, the partitions' GDS and the kit's cells and macros merged in
-     - 1885d14b5c65
-     - run 026, 3f385f3
+     - 22660bfc1557
+     - run 030, c67c19e
    * - lef/quorn_fld.lef
      - LEF abstract of the top
      - bb329ae98887
-     - run 026, 3f385f3 (the same file as run 023's)
+     - run 030, c67c19e (the same file as release 1.0's)
    * - netlist/quorn_fld.v
      - final netlist of the top, no filler, partitions as ``fld_part`` instances
-     - 7f7004ca0806
-     - run 026, 3f385f3
+     - 9f779b70db27
+     - run 030, c67c19e
    * - lib/quorn_fld_slow.lib, _typ, _fast
      - Liberty timing model of the top at slow 1.08 V 125 C, typ 1.20 V 25 C, fast 1.32 V −40 C
-     - fc79f695a2e2, b5e9de902d4c, d8969dae8fb6
-     - run 026, 3f385f3
+     - 799441869c7b, 50495e0e28e5, b91299bf8666
+     - run 030, c67c19e
    * - spef/quorn_fld_slow.spef, _typ, _fast
      - parasitics of the top, scaled 1.12, 1.0 and 0.88 times nominal as sign-off scales them
-     - 76c08c91385a, dc77fef2224c, 120dbca82f9f
-     - run 026, 3f385f3
+     - 601ac701d3a0, ddddc74e51f1, 67cdb6f31a0f
+     - run 030, c67c19e
    * - sdc/quorn_fld.func.slow.sdc, .typ, .fast, and the same for shift
      - constraints of the top in functional mode and in scan shift, one file per corner
      - in manifest.tsv
-     - the hand-off of run 026, from the constraints that the top's sign-off of run 026 read (f2b49e5da6cd and
-       4b9c587716cf, last changed at d900926 and a1caf20)
+     - the hand-off of run 030, from release 1.0's constraints (f2b49e5da6cd and 4b9c587716cf), which the top's
+       1.1 sign-off read
    * - gds/fld_part.gds
      - GDS of the partition
-     - fca6da587bb8
-     - run 026, 3f385f3
+     - 9c0f8d8804fd
+     - run 030, c67c19e
    * - lef/fld_part.lef
      - LEF abstract of the partition, the one the top was built on
      - 5892570aaed7
-     - run 026, 3f385f3 (the same file as run 014's)
+     - run 030, c67c19e (the same file as release 1.0's)
    * - netlist/fld_part.v
      - final netlist of the partition, no filler
-     - 9d48c4338421
-     - run 026, 3f385f3 (the same file as run 025's)
+     - ead38ed00f10
+     - run 030, c67c19e
    * - lib/fld_part_slow.lib, _typ, _fast
-     - Liberty timing model of the partition, the ones the top was built and signed off on
-     - beedd623615e, 9aad96c2c538, 866a1df1cdc7
-     - run 026, 3f385f3 (the same files as run 025's)
+     - Liberty timing model of the partition, the ones the top's recovery and 1.1 sign-off read
+     - d493baa3aa61, 43889ca147b8, 8788f7e5f639
+     - run 030, c67c19e
    * - spef/fld_part_slow.spef, _typ, _fast
      - parasitics of the partition, scaled as above
-     - ab47277f3d6e, 3acb4ed63cb9, 125ea2e3ca5f
-     - run 026, 3f385f3
+     - 844777978a80, bef21026b27e, 000e8d23b9c0
+     - run 030, c67c19e
    * - sdc/fld_part.func.slow.sdc, .typ, .fast, and the same for shift
      - constraints of the partition, one file per mode and corner
      - in manifest.tsv
-     - the hand-off of run 026, from the constraints that the partition's sign-off of run 026 read
-       (97026f768500 and 1b28d39f848a, last changed at 44055ee)
+     - the hand-off of run 030, from release 1.0's constraints (97026f768500 and 1b28d39f848a), which the
+       partition's 1.1 sign-off read
 
-Both sign-offs end in SIGNOFF PASS (build/handoff/signoff.tsv, sign-off 1.6d; database sha256 e4d5d0f014df for the
-partition and 82170c5c0864 for the top). The partition's database is byte for byte the one of runs 023 to 025, and
-its GDS and SPEF files differ from run 025's only in the time stamps of the GDS records and the date lines of the
-SPEF files. The hand-off also accepts OPEN and writes the verdict into signoff.tsv, so that open items would travel
-with the views. In run 026 ``make top-abstract`` took 413 s and ``make handoff`` 694 s, three threads, while the
-partition's release sign-off ran beside them. The LEF of the partition is byte for byte the one of run 014, and the
-top's the one of run 023: outlines, pins and obstructions did not change.
+Both 1.1 sign-offs end in SIGNOFF PASS (build/handoff_1_1/signoff.tsv, sign-off 1.6d; database sha256 bab6ad24b496
+for the partition and ef934a983a93 for the top). ``make release-1-1-handoff`` took 601 s for the hand-off, 95 s for the timing check and 48 s
+for the clock latency, while both release sign-offs ran beside it. The LEF of each level is release 1.0's file, so
+outlines, pins and obstructions did not change. Against the development build of runs 028 and 029, which started
+from the same databases, the netlists and Liberty views are the same files, the SPEF files differ only in their date
+lines and the GDS files only in their date records.
 
-The Liberty views of run 026 are written with the edges that the SDC's driving cells give at the input ports and
+Release 1.0's hand-off (run 026, commit 3f385f3) is still made by ``make -j3 release-1-0``, and the same rules
+build 1.0's databases byte for byte (run 030 did so on its way to 1.1: sha256 e4d5d0f014df for the partition and
+82170c5c0864 for the top).
+
+The hand-off also accepts OPEN and writes the verdict into signoff.tsv, so that open items would travel with the
+views.
+
+The Liberty views of both releases are written with the edges that the SDC's driving cells give at the input ports and
 with each clock tree path from ``report_clock_latency`` (sections Clocks and Timing models against the routed
 levels). Run 023's hand-off had neither.
 
@@ -130,7 +141,7 @@ each ``set_input_delay`` and ``set_output_delay`` the ``-clock`` and ``-referenc
 corner. A timer then counts each budget from the clock's propagated arrival at that register, derates included, as
 sign-off did.
 
-.. list-table:: Reference pins of the delivered SDCs, the same in both modes, and the mean clock arrival after the edge at the port (hand-off of run 026)
+.. list-table:: Reference pins of the delivered SDCs, the same in both modes, and the mean clock arrival after the edge at the port (hand-off of run 030)
    :header-rows: 1
 
    * - level, clock
@@ -138,17 +149,20 @@ sign-off did.
      - typ
      - fast
    * - partition, ``clk``
-     - ``u_bank0.u_lane_u.history2[11]$_DFF_P_/CLK``, 1.479 ns
-     - ``u_bank1.u_lane_u.stored[11]$_DFF_P_/CLK``, 0.953 ns
-     - ``u_chan_table.g_entry[3].value[36]$_DFF_PN0_/CLK``, 0.655 ns
+     - ``u_drain.request_bin[3]$_DFF_P_/CLK``, 1.552 ns
+     - ``u_drain.drn_rdata[63]$_DFF_P_/CLK``, 0.994 ns
+     - ``u_drain.drn_rdata[62]$_DFF_P_/CLK``, 0.680 ns
    * - top, ``clk``
-     - ``u_merger.stage[8]$_DFF_PN0_/CLK``, 3.031 ns
-     - ``g_port[2].u_port.cfg_valid$_DFF_PN0_/CLK``, 1.947 ns
-     - ``u_regs.u_quant.q[5]$_DFF_PN0_/CLK``, 1.359 ns
+     - ``u_merger.mem_data[4]$_SDFF_PP0_/CLK``, 3.065 ns
+     - ``u_framer.u_fifo.g_entry[13].entry[4]$_DFF_P_/CLK``, 1.954 ns
+     - ``u_framer.u_fifo.g_entry[9].entry[5]$_DFF_P_/CLK``, 1.350 ns
    * - top, ``apb_clk``
-     - ``u_apb_front.apb_prdata[20]$_DFFE_PN0P_/CLK``, 0.416 ns
-     - ``u_apb_front.hold_wdata[10]$_DFFE_PP_/CLK``, 0.266 ns
-     - ``u_apb_front.hold_wdata[18]$_DFFE_PP_/CLK``, 0.184 ns
+     - ``u_apb_front.u_sync_ack.stage1$_DFF_PN0_/CLK``, 0.419 ns
+     - the same pin, 0.264 ns
+     - the same pin, 0.180 ns
+
+The pins differ from release 1.0's because the recovery moved the registers' arrivals, and sign-off names the
+register nearest the new mean. The budgets themselves did not change.
 
 Everything else in a file is the constraint file as sign-off read it, comments included: clocks, uncertainty,
 derates, case analysis, the bounds between the clocks, drivers and loads. Ports and clocks are named one by one, and
@@ -188,13 +202,13 @@ warning or error while the SDC is read, a statement that names no port, a sessio
 without a path. A group whose every port is held by case analysis has no path in either session, and the check
 names it instead (the partition's functional ``-min`` on ``scan_en`` and ``scan_mode``).
 
-On the hand-off of run 026 every replay gave sta.tsv again (9,332 and 8,900 endpoint slacks for the partition's
-modes, 20,571 and 20,267 for the top's), and the check passed with 162 figures, 54 port groups at three corners.
-Three are the held group above. The typical SPEF files are sign-off's extraction, and there the figures are equal.
-At slow and fast the hand-off's SPEF files carry the corner's capacitance scale in every value, while sign-off's
-give it in the unit line, and the figures differ by rounding:
+On the hand-off of run 030 every replay gave sta.tsv again (9,332 and 8,900 endpoint slacks for the partition's
+modes, 20,571 and 20,267 for the top's, the same counts as release 1.0's), and the check passed with 162 figures,
+54 port groups at three corners. Three are the held group above. The typical SPEF files are sign-off's extraction,
+and there the figures are equal. At slow and fast the hand-off's SPEF files carry the corner's capacitance scale in
+every value, while sign-off's give it in the unit line, and the figures differ by rounding:
 
-.. list-table:: Largest difference of a port group, hand-off less sign-off, hand-off of run 026 (ps)
+.. list-table:: Largest difference of a port group, hand-off less sign-off, hand-off of run 030 (ps)
    :header-rows: 1
 
    * - level, mode
@@ -204,27 +218,26 @@ give it in the unit line, and the figures differ by rounding:
      - fast
    * - partition, functional
      - 13
-     - 0.007 (``rst_n`` hold, ``scan_out`` hold)
+     - 0.005 (spine inputs, setup)
      - 0
-     - 0.001
+     - 0.002
    * - partition, shift
      - 9
-     - 0.007 (``rst_n`` hold, ``smp_ready`` and ``scan_out`` hold)
+     - 0.006 (spine inputs, setup)
      - 0
      - 0.002
    * - top, functional
      - 24
-     - 0.003
+     - 0.002
      - 0
      - 0.001
    * - top, shift
      - 8
-     - 0.002
+     - 0.003 (profile outputs, setup)
      - 0
-     - 0.006 (APB inputs, setup)
+     - 0.001
 
-The smallest slack of any group is 0.101 ns at sign-off. ``make handoff`` took 796 s on three threads, of which the
-twelve SDC sessions took about 120 s and the check 166 s.
+The smallest slack of any group is 0.112 ns at sign-off.
 
 ``make check-sdc-budget`` runs the check on a copy of the partition's slow functional SDC whose sample input budget
 is moved from 4.0 to 4.1 ns, and fails unless the check fails on that group's setup. On the hand-off of run 026 it
@@ -250,7 +263,7 @@ the clock pins of the sinks, midway between early and late arrival, measured on 
 hand-off's SPEF and the functional SDC, drivers included (``make handoff-clock-latency``). A partition's registers
 are clocked at its ``clk`` pin's arrival plus its own tree, which its timing view gives as a clock tree path.
 
-.. list-table:: Insertion delay, run 026 (ns; minimum, mean and maximum over the sinks)
+.. list-table:: Insertion delay, run 030 (ns; minimum, mean and maximum over the sinks)
    :header-rows: 1
 
    * - clock, sinks
@@ -258,37 +271,77 @@ are clocked at its ``clk`` pin's arrival plus its own tree, which its timing vie
      - typ
      - fast
    * - ``clk``, 3,927 top registers
-     - 2.817, 3.031, 3.436
-     - 1.803, 1.947, 2.262
-     - 1.260, 1.359, 1.617
+     - 2.794, 3.065, 3.389
+     - 1.786, 1.954, 2.175
+     - 1.247, 1.350, 1.535
    * - ``clk``, 2 average memories
-     - 1.965, 1.982, 2.000
-     - 1.242, 1.255, 1.269
-     - 0.863, 0.873, 0.882
+     - 1.966, 1.985, 2.004
+     - 1.241, 1.256, 1.271
+     - 0.863, 0.874, 0.884
    * - ``clk``, the 4 partitions' ``clk`` pins
-     - 1.068, 1.113, 1.152
-     - 0.743, 0.759, 0.796
-     - 0.531, 0.553, 0.586
+     - 1.076, 1.123, 1.163
+     - 0.744, 0.765, 0.801
+     - 0.523, 0.557, 0.589
    * - partition's own tree (its timing view, min and max clock tree path, rise)
-     - 1.183 to 1.871
-     - 0.771 to 1.260
-     - 0.534 to 0.912
+     - 1.194 to 1.914
+     - 0.782 to 1.283
+     - 0.541 to 0.915
    * - ``clk`` of the partition alone, its 1,965 registers, from its own pin
-     - 1.252, 1.479, 1.940
-     - 0.808, 0.953, 1.296
-     - 0.554, 0.655, 0.929
+     - 1.274, 1.552, 1.994
+     - 0.823, 0.994, 1.322
+     - 0.566, 0.680, 0.935
    * - ``clk`` of the partition alone, its 8 memories
-     - 1.487, 1.604, 1.662
-     - 0.945, 1.019, 1.054
-     - 0.653, 0.703, 0.726
+     - 1.487, 1.610, 1.680
+     - 0.934, 1.012, 1.056
+     - 0.635, 0.688, 0.716
    * - ``apb_clk``, 89 top registers
-     - 0.403, 0.416, 0.423
-     - 0.253, 0.266, 0.274
-     - 0.171, 0.184, 0.192
+     - 0.412, 0.419, 0.434
+     - 0.257, 0.264, 0.275
+     - 0.174, 0.180, 0.188
+
+Release 1.1 must keep each mean within 0.10 ns of release 1.0's at every corner, since the chip's tree and the
+budgets between the levels are planned on them. Where the recovery rebuilt a delay chain, it tuned the chain back to
+1.0's arrival at slow (a chain to a memory 0.02 ns ahead of it). The partition's registers moved most, by 0.073 ns at
+slow, after the leaves of their tree were sized down to their loads:
+
+.. list-table:: Mean insertion delay, release 1.1 less release 1.0 (runs 030 and 026, ns)
+   :header-rows: 1
+
+   * - clock, sinks
+     - slow
+     - typ
+     - fast
+   * - ``clk``, top registers
+     - +0.034
+     - +0.007
+     - −0.009
+   * - ``clk``, average memories
+     - +0.003
+     - +0.001
+     - +0.001
+   * - ``clk``, partitions' ``clk`` pins
+     - +0.010
+     - +0.006
+     - +0.004
+   * - ``clk`` of the partition alone, registers
+     - +0.073
+     - +0.041
+     - +0.025
+   * - ``clk`` of the partition alone, memories
+     - +0.006
+     - −0.007
+     - −0.015
+   * - ``apb_clk``, top registers
+     - +0.003
+     - −0.002
+     - −0.004
 
 The average memories are clocked about 1 ns before the top's registers at slow, which gives their read paths time
 and their inputs hold (run 016 record). The partition alone was measured with the SDC's ``sg13g2_buf_8`` driving its
-157 fF clock pin, so its figures lie above its timing view's, which is written without drivers.
+190 fF clock pin (157 fF in release 1.0, before the recovery rerouted the port net without the tree's
+double-spacing rule), so its figures
+lie above its timing view's, which is written without drivers. The top's tree drives the new pin load in its 1.1
+sign-off and in flat timing.
 
 Each timing view gives every clock port a min and max clock tree path, the earliest and latest latency from the
 port to the clock pins inside, timed without derates and without source latency. OpenSTA's
@@ -323,10 +376,10 @@ correction, and at slow and typ the latest sink is a top register. On run 023's 
 differ from run 023's hand-off only in the fast maximum of ``clk``, which becomes 1.440 ns rise and 1.467 ns
 fall.
 
-In run 026's top the latest ``clk`` sink is a top register at every corner, and the step set every clock tree path
-to the value that OpenSTA had written (build/flow/quorn_fld/quorn_fld_CORNER.clock_trees.tsv):
+In the top of runs 026 and 030 the latest ``clk`` sink is a top register at every corner, so no clock tree path
+of the top's views holds a partition's own tree (build/flow/quorn_fld_1_1/quorn_fld_CORNER.clock_trees.tsv):
 
-.. list-table:: Clock tree paths of the top's views, run 026 (ns, rise / fall)
+.. list-table:: Clock tree paths of the top's views, run 030 (ns, rise / fall)
    :header-rows: 1
 
    * - clock, path
@@ -334,21 +387,24 @@ to the value that OpenSTA had written (build/flow/quorn_fld/quorn_fld_CORNER.clo
      - typ
      - fast
    * - ``clk``, minimum
-     - 1.954 / 2.089
+     - 1.955 / 2.089
      - 1.234 / 1.345
      - 0.858 / 0.914
    * - ``clk``, maximum
-     - 3.425 / 3.579
-     - 2.255 / 2.385
-     - 1.612 / 1.675
+     - 3.378 / 3.460
+     - 2.168 / 2.277
+     - 1.530 / 1.580
    * - ``apb_clk``, minimum
-     - 0.384 / 0.395
-     - 0.242 / 0.253
-     - 0.164 / 0.170
+     - 0.393 / 0.380
+     - 0.246 / 0.242
+     - 0.167 / 0.162
    * - ``apb_clk``, maximum
-     - 0.404 / 0.414
-     - 0.262 / 0.273
-     - 0.185 / 0.191
+     - 0.415 / 0.400
+     - 0.264 / 0.258
+     - 0.181 / 0.175
+
+The latest ``clk`` sink comes 0.05 to 0.12 ns earlier than in release 1.0's views (3.425 / 3.579 ns at slow),
+and the earliest, an average memory, is where it was.
 
 Port budgets
 ------------
@@ -357,22 +413,24 @@ Every port delay in both levels' SDCs counts from the mean clock arrival at the 
 (``at_mean_arrival``). The delivered SDCs name the register that stands for it at each corner (section Delivered
 SDCs). Sign-off's sdc.tcl takes every register clock pin of the level except those of block
 instances, so the memories and, at the top, the partitions are left out. It then names as reference pin the
-register whose latency lies nearest that mean at every corner. At the top that mean is 3.031 ns after the edge at
-``clk`` at slow, 1.947 ns at typ and 1.359 ns at fast, and 0.416, 0.266 and 0.184 ns after the edge at ``apb_clk``,
-on the hand-off's SPEF. Sign-off's own extraction gave the same 3.031 ns at slow (run 026, clock check, port
-skew). The partition's budgets count from its own mean, 1.479, 0.953 and 0.655 ns after the edge at its ``clk``
-pin.
+register whose latency lies nearest that mean at every corner. At the top that mean is 3.065 ns after the edge at
+``clk`` at slow, 1.954 ns at typ and 1.350 ns at fast, and 0.419, 0.264 and 0.180 ns after the edge at ``apb_clk``,
+on the hand-off's SPEF (release 1.0: 3.031, 1.947 and 1.359 ns, and 0.416, 0.266 and 0.184 ns). Sign-off's own
+extraction gave the same 3.065 ns at slow (run 030, clock check, port skew). The partition's budgets count from
+its own mean, 1.552, 0.994 and 0.680 ns after the edge at its ``clk`` pin (release 1.0: 1.479, 0.953 and
+0.655 ns).
 
 A 3.5 ns input budget on ``smp_data`` lets the data arrive up to 3.5 ns after the clock reaches the block's average
-register, which is 6.53 ns after the edge at the pin at slow. A chip whose own launching and capturing flops are
+register, which is 6.57 ns after the edge at the pin at slow. A chip whose own launching and capturing flops are
 clocked at that mean latency sees the budgets as they stand.
 
 The chip sees the top's registers, so this is the reference of the hand-off. Flat timing (``make check-flat-sta``)
 counts its port delays from the same registers, the top's own with the partitions' registers left out, and names
 the reference pin by the same rule. Counted from the mean over every register of the flat netlist instead, which
 lies 0.2 ns earlier at slow, the spectrometer bus inputs read −0.098 ns of hold on run 014; counted from the top's
-registers they read +0.093 ns. In run 026 flat timing counted from the top's registers reads +0.068 ns of hold at
-fast inside ``u_part2``, and the top's sign-off +0.084 ns, both on paths between registers.
+registers they read +0.093 ns. In run 030 flat timing counted from the top's registers reads +0.083 ns of hold at
+fast (the merger's slices into its memory data register), and the top's 1.1 sign-off +0.083 ns, both on paths
+between registers. Release 1.0 read +0.068 ns (inside ``u_part2``) and +0.084 ns (run 026).
 
 Behind each sample port the top has one buffer in a strip of its own rows between the die's west edge and the
 partitions, and it drives ``smp_ready`` the same way (run 016). At slow the port, that buffer and its wires take
@@ -633,7 +691,26 @@ passes there at every corner:
      - −0.023 (``drn_bin[0]`` setup)
      - −0.018 (``drn_bin[8]`` setup)
 
-A chip built on this hand-off needs no more than the 50 ps that its hold uncertainty already adds to the models.
+Release 1.1's views, written by the same scripts from the recovered databases, pass the check at every corner too:
+
+.. list-table:: Largest difference in each level and corner, run 030 (ns, model less routed)
+   :header-rows: 1
+
+   * - level
+     - slow
+     - typ
+     - fast
+   * - top
+     - −0.023 (``thru_in[103]`` hold)
+     - −0.018 (``thru_in[103]`` hold)
+     - −0.016 (``thru_in[103]`` hold)
+   * - partition
+     - −0.040 (``scan_in[0]`` setup)
+     - −0.031 (``cfg_data[15]`` setup)
+     - −0.023 (``cfg_data[15]`` setup)
+
+The partition's largest figure grew by 0.010 ns at slow. A chip built on this hand-off needs no more than the 50 ps
+that its hold uncertainty already adds to the models.
 
 The check also stops on a view that it cannot read. A copy of the hand-off with the partition's slow Liberty cut
 short ended the model session with ``[ERROR STA-0164] ... line 729, syntax error`` and the check with
@@ -647,7 +724,7 @@ Ports and layers
 The ports lie on all four edges, placed by flow/quorn_fld/pins.tcl at a minimum distance of two tracks. Shapes are
 0.72 x 0.2 um on the west and east edges and 0.2 x 0.72 um on the north and south edges.
 
-.. list-table:: Port sides of the final top (6_final.def, run 023; run 026's LEF is the same file)
+.. list-table:: Port sides of the final top (6_final.def, run 023; the LEF of runs 026 and 030 is the same file)
    :header-rows: 1
 
    * - edge
@@ -688,9 +765,10 @@ whole outline, so the chip routes nothing over the block and reaches the signal 
 gives no halo. The partitions' supply pins are their TopMetal1 straps, onto which the top's TopMetal2 straps drop.
 
 The static IR-drop limit of 3% per rail is shared as 1.5% for the partition and 1.5% for the top, because the
-drops of the two levels add. Sign-off measured 0.060% on VDD and 0.058% on VSS at the top (0.725 mV and 0.694 mV,
-153.1 mW on the workload with the partitions) and 0.038% and 0.047% in the partition (run 026), with the supply
-ideal at the block's pins. Run 014 had measured 0.143% and 0.117% at the top. The drop in the chip's
+drops of the two levels add. Sign-off measured 0.053% on VDD and 0.049% on VSS at the top (0.640 mV and 0.585 mV,
+135.5 mW on the workload with the partitions) and 0.033% and 0.036% in the partition (run 030), with the supply
+ideal at the block's pins. Release 1.0 read 0.060% and 0.058% at the top and 0.038% and 0.047% in the partition
+(run 026), and run 014 0.143% and 0.117% at the top. The drop in the chip's
 grid up to the strap ends is the chip's and comes on top.
 
 Resets
@@ -727,7 +805,7 @@ Test
 both clocks run at 25 MHz. With ``scan_mode`` high the reset synchronizers pass their raw reset and the memory
 enables are held low. The memories are not tested by scan, and their BIST inputs are tied inactive.
 
-.. list-table:: Scan chains of run 026 (lengths from the floorplan check of the placed levels; the scan shift check passed on the final databases)
+.. list-table:: Scan chains of both releases (lengths from the floorplan check of the placed levels; the scan shift check passed on the final databases of runs 026 and 030)
    :header-rows: 1
 
    * - chains

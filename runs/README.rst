@@ -415,6 +415,24 @@ with each corner in a session of its own. Cell area leaves out the macros and th
      - 0
      - 0 (sign-off)
      - 499,929
+   * - 030
+     - fld_part
+     - make release from a clean checkout (release 1.1, c67c19e; stopped once and resumed in the same build folder): release 1.0's databases again, the recovery stage, SIGNOFF PASS with --record and --release, the databases of run 028's attempt 3
+     - +0.114
+     - 0
+     - +0.178 / +0.115
+     - 0
+     - 0 (sign-off)
+     - 337,382
+   * - 030
+     - quorn_fld
+     - the same run: SIGNOFF PASS with --record and --release, every step passes, the databases of run 029's attempt 3, 135.47 mW with the partitions
+     - +0.112
+     - 0
+     - +0.247 / +0.083
+     - 0
+     - 0 (sign-off)
+     - 499,929
 
 Records: ``001-first-synthesis.rst``, ``002-test-inputs-at-placement.rst``, ``003-top-port-buffers.rst``,
 ``004-placed-levels.rst``, ``008-outline-at-rtl-freeze.rst``, ``009-partition-congestion.rst``,
@@ -425,7 +443,8 @@ Records: ``001-first-synthesis.rst``, ``002-test-inputs-at-placement.rst``, ``00
 ``019-wire-limit-endpoint-hold-and-make-signoff.rst``, ``020-scaled-estimates-pin-budget-and-clock-root.rst``, ``023-make-signoff-both-levels-pass.rst``,
 ``024-release-run-of-332cbeb.rst``, ``025-release-run-of-0321506.rst``,
 ``026-release-1.0-run-of-3f385f3.rst``, ``027-power-of-release-1.0-and-trials.rst``,
-``028-partition-power-recovery.rst`` and ``029-top-power-recovery.rst``. Records 005, 006 and
+``028-partition-power-recovery.rst``, ``029-top-power-recovery.rst`` and ``030-release-1.1-run-of-c67c19e.rst``.
+Records 005, 006 and
 007 cover the scan and unknown-output checks, the flat timing and TopMetal2 checks, and the channel-table size. The
 placed levels are in ``fld_part-place.png`` and ``quorn_fld-place.png``, with cells in blue, macros in grey, and the
 areas closed to cells (macros, partitions, halos and channels) hatched. The routed levels are ``fld_part-route.png``
@@ -435,4 +454,6 @@ from white through yellow to red, with overflow in black. The macros and partiti
 their lower layers are blocked. The pictures of the routed levels, both congestion maps and the
 small pictures (``quorn_fld-route-small.png``, ``fld_part-route-small.png``, drawn by scripts/layout_image.py at
 800 pixels wide) are of run 026, the partition's drawn from run 025's database, which run 026 built again byte for
-byte. The others are of run 014.
+byte. ``quorn_fld-1.1-route-small.png`` and ``fld_part-1.1-route-small.png`` are release 1.1's levels, drawn the same
+way from the development build of runs 028 and 029, whose databases run 030 built again byte for byte. The others
+are of run 014.

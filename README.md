@@ -7,72 +7,80 @@ The top (`quorn_fld`) drains the four sub-band profiles at every rotation, strea
 and keeps a running average that software requests over APB. The block holds 18 SRAM macros and passes the
 spectrometer's 288-bit bus through two register stages.
 
-![Routed top](runs/quorn_fld-route-small.png)
+![Routed top, release 1.1](runs/quorn_fld-1.1-route-small.png)
 
 ## Status
 
-**Release 1.0 is commit 3f385f3**, signed off at both levels. Run 026, `make -j3 release` from a clean checkout of
-that commit into an empty build folder, gave `SIGNOFF PASS` for `fld_part` and `quorn_fld` with `--record`
-(28 and 30 checks) and again with `--release` (29 and 31 checks). Every own check passed, the hand-off was
-collected from the signed-off databases and its timing models lie within 0.030 ns of the routed levels at every
-corner, and the sky130 reference netlist passed all 12 bench runs (runs/026-release-1.0-run-of-3f385f3.rst). The
-figures below come from run 026 unless a row names another. The RTL is frozen at commit 216dc6b, apart from the
-memory wrapper's simulation-only reset input of run 015.
+**Release 1.1 is commit c67c19e**, signed off at both levels. Run 030, `make -j3 release` from a clean checkout
+into an empty build folder, built release 1.0's databases again byte for byte, ran the power recovery stage on each
+level, and gave `SIGNOFF PASS` for both 1.1 configurations (signoff/fld_part_1_1.toml and
+signoff/quorn_fld_1_1.toml) with `--record` (29 and 31 checks) and again with `--release` (31 and 32 checks).
+Every own check passed on the recovered levels, the hand-off was collected from them and passed its SDC and timing
+checks, and the sky130 reference netlist passed all 12 bench runs. The run started at commit 6cd2260 and stopped
+after 65 minutes, when a final report read a SPEF file that a timing view was writing beside it. Commit c67c19e
+orders the two rules, and the run was resumed at that commit in the same build folder, where make redid no
+finished stage (runs/030-release-1.1-run-of-c67c19e.rst). The partition's `--record` sign-off ran without the lock
+beside the checkout and reports it as not applicable; its `--release` sign-off and both of the top's compared it.
+The figures below come from run 030 unless a row names another.
 
-**Release 1.1 is in preparation, not released.** It is a drop-in replacement that lowers the power by an ECO on the
-1.0 databases (flow/recover.tcl): the clock trees' dummy loads are removed, their leaves and delay-chain links
-are sized for their routed loads, and the delay chains to the memories and clock gates are rebuilt from fewer and
-smaller buffers to the arrival that they had. Function, outline, pins, port budgets and clock latency stay, and
-sign-off's frozen check holds ports, pins, pin order, outline and logic to 1.0. On a development build that started
-from run 026's databases, with the scripts of commit e9b76ad, both 1.1 configurations gave `SIGNOFF PASS` with
-`--record` (30 and 31 checks) and then with `--release` (31 and 32 checks), and every own check of
-`make signoff-1-1` and the hand-off of the recovered levels passed, the hand-off timing check after a fix of its
-make rule (runs 028 and 029). The release run of 1.1 from a clean checkout (`make -j3 release`) has not been made
-yet, so the hand-off and the integration notes stay release 1.0's.
+Release 1.1 is a drop-in replacement of release 1.0 at lower power. It is a scripted ECO stage on each level's
+signed-off 1.0 database (flow/recover.tcl, `make part-recover` and `make top-recover`): the clock trees' dummy loads
+are removed, their leaves and delay-chain links are sized for their routed loads, and the delay chains to the
+memories and clock gates are rebuilt from fewer and smaller buffers to the arrival that they had, with hold
+repaired and only the changed nets routed again. Function, outline, pins, port budgets and register names stay,
+sign-off's frozen check holds ports, pins, pin order, outline and logic to 1.0, and no cell of 1.0 moved.
 
-| Release 1.1 target | Goal | Release 1.0 (run 026) | 1.1, development build | Source |
-|---|---|---|---|---|
-| partition power on the workload at typical | at most 24.2 mW | 26.95 mW | 24.16 mW (-10.4%) | run 028, attempt 3 |
-| top power with its four partitions | at most 137.8 mW | 153.12 mW | 135.47 mW (-11.5%) | run 029, attempt 3 |
-| partition setup / hold | within 10 ps of 1.0 or better | +0.079 / +0.068 ns | +0.114 / +0.115 ns | run 028 |
-| top setup / hold | within 10 ps of 1.0 or better | +0.073 / +0.084 ns | +0.112 / +0.083 ns | run 029 |
-| mean clock arrival of the registers at slow | within 0.10 ns of 1.0 | partition 1.479 ns, top 3.031 ns | 1.552 ns (+0.073), 3.066 ns (+0.034) | runs 028 and 029, sign-off |
-| clock slew at typical | 150 ps | 123 ps, 57 ps | 123 ps, 79 ps | runs 028 and 029, sign-off |
-| frozen ports, pins, pin order, outline, logic | unchanged | | pass at both levels; 0 cells moved | runs 028 and 029, sign-off |
-| own checks of make signoff on the 1.1 levels | all pass | all pass | all pass | run 029 |
-| hand-off SDCs against sign-off | within 5 ps per port group | 0.007 ps (run 026's hand-off) | 0.006 ps, 162 figures | run 029 |
-| hand-off timing models against the routed levels | within 50 ps (own bound) | 0.030 ns | 0.040 ns (partition, slow) | run 029 |
+**Release 1.0 is commit 3f385f3** (run 026, `make -j3 release` of that commit), the previous release. Its RTL,
+constraints and stage scripts are those of release 1.1, and `make -j2 signoff` still builds and signs off its
+databases; `make -j3 release-1-0` is its release run. The RTL is frozen at commit 216dc6b, apart from the memory
+wrapper's simulation-only reset input of run 015.
 
-The partition's power goal is met by 0.04 mW. Where the savings came from is in runs 028 and 029: at the partition
-the tree's leaves save 2.12 mW, the delay chains 0.42 mW and the dummy loads 0.23 mW; at the top the leaves save
-4.79 mW, the chains 1.02 mW and the dummy loads 0.61 mW, and each partition another 2.79 mW.
-
-| Target | Specification | Measured | Source |
+| Release 1.1 target | Goal | Release 1.0 (run 026) | Release 1.1 (run 030) |
 |---|---|---|---|
-| partition setup at slow 1.08 V 125 C | 8.695 ns, 260 ps uncertainty, 5% OCV | +0.079 ns | run 026, partition sign-off |
-| partition hold at slow, typical and fast | 50 ps uncertainty | +0.068 ns (fast) | run 026, partition sign-off |
-| top setup at slow 1.08 V 125 C | 8.695 ns, 260 ps uncertainty, 5% OCV | +0.073 ns (`u_control.running` to `u_regs.u_block_count`) | run 026, top sign-off |
-| top hold at slow, typical and fast | 50 ps uncertainty | +0.084 ns (fast, `u_framer.u_fifo` to `u_merger.mem_data[102]`, scan input) | run 026, top sign-off |
-| slew, capacitance, fanout, clock slew and port skew | Liberty limits, specification's clock limits | pass at both levels | run 026, sign-off |
-| IR drop per rail | 1.5% in the partition, 1.5% in the top | 0.047% / 0.038% (partition VSS / VDD), 0.058% / 0.060% (top) | run 026, sign-off |
-| DRC, LVS, antennas, routing | clean | pass at both levels (SRAMs as the kit's black boxes) | run 026, sign-off |
-| power on the workload at typical | | 26.95 mW a partition, 153.1 mW the top with its partitions | run 026, sign-off |
-| sample ports | a buffer between every port and the logic | all 160, in a strip of top rows | run 026, floorplan check |
-| flat timing of the whole block | met at slow and fast in both modes | pass: setup +0.073 ns (slow, top), hold +0.068 ns (fast, inside `u_part2`) | run 026, `make check-flat-sta` |
-| cross-level clocks | boundary skew as specified | pass | run 026, `make check-clock-levels` |
-| scan shift through every chain | all chains | 21 top and 4 partition chains pass | run 026, `make check-scan` |
-| TopMetal2 spacing (TM2.bR) in the final GDS | none under 5 um | 0 violations | run 026, `make check-tm2` |
-| sustained sample rate | 455 MS/s or more | 460 MS/s | run 026, bench run `test=workload` |
-| coverage | 90% of lines and branches | partition 100% / 100%, top 100% / 99.6% | run 026 |
-| mutants | 26 of 30 and 14 of 20 | partition 29 and 18, top 27 and 17 | run 026 |
-| partition cells at synthesis | planned 17,500 | 17,554 at `CHANS` = 8 | runs/007-channel-table-size.rst |
-| outline | rectangular, near 4:3 | 3,300.96 x 2,475.9 um die (4:3), 3,260.64 x 2,438.1 um core | run 026, sign-off goals |
-| flat utilization at the floorplan | 52% | 52.05% | run 026, floorplan check |
-| channels between partitions | at most 40 um | 37.8 um | run 026, floorplan check |
-| hand-off views | from the signed-off databases | 22 views, `make handoff` passes | run 026 |
-| hand-off timing models against the routed levels | within 50 ps (own bound) | top −0.023 / −0.018 / −0.016 ns at slow / typ / fast, partition −0.030 ns at slow | run 026, `make check-handoff-timing` |
-| detailed routing of the top | | 36 min, one antenna round (74 nets), none left | run 026 |
-| sky130 reference at 100 MHz | netlist passes the top testbench | 12 of 12 runs pass; meets tt and ff, misses ss by 3.66 ns; 139 mW at tt with a default activity (estimate) | run 026, runs/reference-100mhz.rst |
+| partition power on the workload at typical | at most 24.2 mW | 26.95 mW | 24.16 mW (−10.4%) |
+| top power with its four partitions | at most 137.8 mW | 153.12 mW | 135.47 mW (−11.5%) |
+| partition setup / hold | within 10 ps of 1.0 or better | +0.079 / +0.068 ns | +0.114 / +0.115 ns |
+| top setup / hold | within 10 ps of 1.0 or better | +0.073 / +0.084 ns | +0.112 / +0.083 ns |
+| mean clock arrival of the registers at slow, typ, fast | within 0.10 ns of 1.0 | partition 1.479, 0.953, 0.655 ns; top 3.031, 1.947, 1.359 ns | partition 1.552, 0.994, 0.680 ns (+0.073 at most); top 3.065, 1.954, 1.350 ns (+0.034 at most) |
+| clock slew at typical | 150 ps | 123 ps, 57 ps | 123 ps, 79 ps |
+| frozen ports, pins, pin order, outline, logic | unchanged | | pass at both levels; 60 and 220 cells added, 33 and 61 removed, 327 and 797 resized, 0 moved |
+| own checks on the 1.1 levels | all pass | all pass | all pass |
+| hand-off SDCs against sign-off | within 5 ps per port group | 0.007 ps | 0.006 ps, 162 figures |
+| hand-off timing models against the routed levels | within 50 ps (own bound) | 0.030 ns | 0.040 ns (partition, slow) |
+
+Where the power went (runs 028 and 029, scripts/power_breakdown.py on the sign-offs' power of the workload at
+typical): in the partition the clock tree's leaves save 2.12 mW, its delay chains 0.42 mW, the dummy clock loads
+0.23 mW and the registers 0.05 mW, while the new hold delay cells cost 0.03 mW, 2.79 mW in all. In the top's own
+logic the leaves save 4.79 mW, the chains 1.02 mW, the dummy loads 0.61 mW and the registers 0.10 mW, less 0.03 mW
+of hold cells, and the four partitions save 11.16 mW. Memories, data cells and the top's long-net repeaters are
+unchanged. The partition's goal is met by 0.04 mW.
+
+| Target | Specification | Release 1.1 (run 030) | Release 1.0 (run 026) |
+|---|---|---|---|
+| partition setup at slow 1.08 V 125 C | 8.695 ns, 260 ps uncertainty, 5% OCV | +0.114 ns | +0.079 ns |
+| partition hold at slow, typical and fast | 50 ps uncertainty | +0.115 ns (fast) | +0.068 ns (fast) |
+| top setup at slow 1.08 V 125 C | 8.695 ns, 260 ps uncertainty, 5% OCV | +0.112 ns (port `prof_ready` to `u_framer.u_fifo.out_data[16]`) | +0.073 ns (`u_control.running` to `u_regs.u_block_count`) |
+| top hold at slow, typical and fast | 50 ps uncertainty | +0.083 ns (fast, `u_merger.g_slice[3].slice[13]` to `u_merger.mem_data[109]`) | +0.084 ns (fast, `u_framer.u_fifo` to `u_merger.mem_data[102]`, scan input) |
+| slew, capacitance, fanout, clock slew and port skew | Liberty limits, specification's clock limits | pass at both levels | pass at both levels |
+| IR drop per rail | 1.5% in the partition, 1.5% in the top | 0.036% / 0.033% (partition VSS / VDD), 0.049% / 0.053% (top) | 0.047% / 0.038% (partition VSS / VDD), 0.058% / 0.060% (top) |
+| DRC, LVS, antennas, routing | clean | pass at both levels (SRAMs as the kit's black boxes) | pass at both levels |
+| power on the workload at typical | | 24.16 mW a partition, 135.47 mW the top with its partitions | 26.95 mW a partition, 153.1 mW the top with its partitions |
+| sample ports | a buffer between every port and the logic | all 160, in a strip of top rows (placement of 1.0) | all 160, in a strip of top rows |
+| flat timing of the whole block | met at slow and fast in both modes | pass: setup +0.113 ns (slow, inside `u_part2`), hold +0.083 ns (fast, top) | pass: setup +0.073 ns (slow, top), hold +0.068 ns (fast, inside `u_part2`) |
+| cross-level clocks | boundary skew as specified | pass | pass |
+| scan shift through every chain | all chains | 21 top and 4 partition chains pass | 21 top and 4 partition chains pass |
+| TopMetal2 spacing (TM2.bR) in the final GDS | none under 5 um | 0 violations | 0 violations |
+| sustained sample rate | 455 MS/s or more | 460 MS/s | 460 MS/s |
+| coverage | 90% of lines and branches | partition 100% / 100%, top 100% / 99.6% | partition 100% / 100%, top 100% / 99.6% |
+| mutants | 26 of 30 and 14 of 20 | partition 29 and 18, top 27 and 17 | partition 29 and 18, top 27 and 17 |
+| partition cells at synthesis | planned 17,500 | the RTL and netlist of 1.0 | 17,554 at `CHANS` = 8 (runs/007-channel-table-size.rst) |
+| outline | rectangular, near 4:3 | 1.0's outline (frozen check) | 3,300.96 x 2,475.9 um die (4:3), 3,260.64 x 2,438.1 um core |
+| flat utilization at the floorplan | 52% | 1.0's floorplan | 52.05% |
+| channels between partitions | at most 40 um | 1.0's floorplan | 37.8 um |
+| hand-off views | from the signed-off databases | 30 files (12 of them SDCs) from the recovered levels, `make release-1-1-handoff` passes | 22 views, `make handoff` passes |
+| hand-off timing models against the routed levels | within 50 ps (own bound) | top −0.023 / −0.018 / −0.016 ns at slow / typ / fast, partition −0.040 ns at slow | top −0.023 / −0.018 / −0.016 ns at slow / typ / fast, partition −0.030 ns at slow |
+| detailed routing | | recovery stage: 466 nets of the partition and 1,154 of the top routed again, 0 violations and 0 antenna violations after one repair round | top 36 min, one antenna round (74 nets), none left |
+| sky130 reference at 100 MHz | netlist passes the top testbench | 12 of 12 runs pass; the same netlist as run 026 | 12 of 12 runs pass; meets tt and ff, misses ss by 3.66 ns; 139 mW at tt with a default activity (estimate) |
 
 Open items:
 
@@ -83,11 +91,14 @@ Open items:
 - Density was not checked (sign-off's DRC notes it). The GDS has filler cells but no metal or active fill, which
   is left to the chip.
 - No chip-level run has used the hand-off views (integration notes, section Not checked).
-- Release 1.1: the release run from a clean checkout has not been made, so 1.1's figures above come from a
-  development build, and the hand-off, the integration notes and the clock latency table are still release 1.0's.
-  The partition's power goal is met by 0.04 mW. Data cells and the top's long-net repeaters were not sized down
-  (`repair_timing -recover_power` crashed on the 1.0 partition, run 027), and the delay chains are tuned at slow
-  only, so they end up to 0.057 ns early at fast, which the recovery's hold repair takes back.
+- Release 1.1's run 030 was resumed once in its build folder after the make rules' fault, so no release run of
+  commit c67c19e has gone through from an empty build folder without a stop, and the partition's `--record`
+  sign-off in it did not compare the lock.
+- Release 1.1: the partition's power goal is met by only 0.04 mW. Data cells and the top's long-net repeaters were
+  not sized down (`repair_timing -recover_power` crashed on the 1.0 partition, run 027). The delay chains are tuned
+  at slow only, so they end up to 0.057 ns early at fast, which the recovery's hold repair takes back. The
+  partition's `clk` pin load grew from 157 to 190 fF, because its port net was routed again without the tree's
+  double-spacing rule; the top's tree was timed and signed off with it.
 
 What closed the top and its hand-off, each step measured on its own run (records 019 to 026):
 
@@ -129,7 +140,7 @@ KLayout, SymbiYosys with Yices (the mutant proofs), Python 3 with NumPy, and the
 | `make -j3 release-1-0` | the release run of release 1.0: `make signoff`, then `signoff run --release` on both levels, the top's views and the hand-off with its timing check and clock latency, and the sky130 reference with its bench runs and the port table; fails unless every step passes (run 026, as `make -j3 release` of commit 3f385f3: every step passes) |
 | `make part-recover`, `make top-recover` | release 1.1: the power recovery stage on each level's signed-off 1.0 database, in build/flow/LEVEL_1_1 (the top on the recovered partition's views) |
 | `make -j2 signoff-1-1` | both recovered levels, `signoff run --record` on signoff/fld_part_1_1.toml and signoff/quorn_fld_1_1.toml, then every own check on the recovered levels |
-| `make -j3 release` | the release run of release 1.1: the 1.0 databases, `make signoff-1-1`, then `signoff run --release` on both 1.1 configurations side by side, the hand-off of the recovered levels with its checks, and the sky130 reference with its bench runs and the port table; fails unless every step passes (not run yet from a clean checkout) |
+| `make -j3 release` | the release run of release 1.1: the 1.0 databases, `make signoff-1-1`, then `signoff run --release` on both 1.1 configurations side by side, the hand-off of the recovered levels with its checks (`make release-1-1-handoff`, into build/handoff_1_1), and the sky130 reference with its bench runs and the port table; fails unless every step passes (run 030, from a clean checkout of c67c19e, resumed once: every step passes) |
 | `python3 scripts/power_breakdown.py build/signoff/LEVEL/power/instances.tsv` | a level's sign-off power by kind of cell and by master |
 | `make check-floorplan-part`, `make check-floorplan-top` | floorplan and scan targets of a placed level |
 | `make check-scan`, `make check-x` | scan shift through every chain, four-state run of the RTL |
