@@ -95,11 +95,11 @@ after both 1.1 sign-offs. It times the views and reports the clock latency as be
        partition's 1.1 sign-off read
 
 Both 1.1 sign-offs end in SIGNOFF PASS (build/handoff_1_1/signoff.tsv, sign-off 1.6d; database sha256 bab6ad24b496
-for the partition and ef934a983a93 for the top). ``make release-1-1-handoff`` took 601 s for the hand-off, 95 s for the timing check and 48 s
-for the clock latency, while both release sign-offs ran beside it. The LEF of each level is release 1.0's file, so
-outlines, pins and obstructions did not change. Against the development build of runs 028 and 029, which started
-from the same databases, the netlists and Liberty views are the same files, the SPEF files differ only in their date
-lines and the GDS files only in their date records.
+for the partition and ef934a983a93 for the top). ``make release-1-1-handoff`` took 601 s for the hand-off, 95 s for
+the timing check and 48 s for the clock latency, while both release sign-offs ran beside it. The LEF of each level
+is release 1.0's file, so outlines, pins and obstructions did not change. Against the development build of runs 028
+and 029, which started from the same databases, the netlists and Liberty views are the same files, the SPEF files
+differ only in their date lines and the GDS files only in their date records.
 
 Release 1.0's hand-off (run 026, commit 3f385f3) is still made by ``make -j3 release-1-0``, and the same rules
 build 1.0's databases byte for byte (run 030 did so on its way to 1.1: sha256 e4d5d0f014df for the partition and
@@ -108,8 +108,8 @@ build 1.0's databases byte for byte (run 030 did so on its way to 1.1: sha256 e4
 The hand-off also accepts OPEN and writes the verdict into signoff.tsv, so that open items would travel with the
 views.
 
-The Liberty views of both releases are written with the edges that the SDC's driving cells give at the input ports and
-with each clock tree path from ``report_clock_latency`` (sections Clocks and Timing models against the routed
+The Liberty views of both releases are written with the edges that the SDC's driving cells give at the input ports
+and with each clock tree path from ``report_clock_latency`` (sections Clocks and Timing models against the routed
 levels). Run 023's hand-off had neither.
 
 The check was seen to fail three ways on copies of the run 014 views. The slow SPEF of the partition's ECO database
