@@ -19,6 +19,7 @@ HANDOFF_STAGE ?= 6_final
 HANDOFF_SUFFIX ?=
 HANDOFF_SIGNOFF_PART ?= $(PART)$(HANDOFF_SUFFIX)
 HANDOFF_SIGNOFF_TOP ?= $(TOP)$(HANDOFF_SUFFIX)
+HANDOFF_SPARES ?=
 HANDOFF_SIGNOFF_NAMES = --signoff-name=$(PART)=$(HANDOFF_SIGNOFF_PART) --signoff-name=$(TOP)=$(HANDOFF_SIGNOFF_TOP)
 
 # The views are taken as they stand. Each must be the file that sign-off read
@@ -33,7 +34,7 @@ HANDOFF_SDC_BOUND := 0.005
 handoff:
 	python3 scripts/handoff/collect.py --flow $(FLOW) --signoff build/signoff --out $(HANDOFF) \
 	  --work build/handoff_check --threads $(HANDOFF_THREADS) --stage $(HANDOFF_STAGE) --folder-suffix "$(HANDOFF_SUFFIX)" $(HANDOFF_SIGNOFF_NAMES) \
-	  --bound $(HANDOFF_SDC_BOUND) $(PART) $(TOP)
+	  --bound $(HANDOFF_SDC_BOUND) $(HANDOFF_SPARES) $(PART) $(TOP)
 
 # HAND-OFF SDC
 # The check of make handoff, again on the hand-off as it stands. Sign-off

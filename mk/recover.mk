@@ -46,15 +46,16 @@ $(TOP11)/6_final.odb: $(FLOW)/$(TOP)/6_final.odb $(FLOW)/$(TOP)/reports/final_sl
 	$(call openroad_in,$(TOP),$(TOP11),flow/recover.tcl,recover,RECOVER_FROM=$(FLOW)/$(TOP)/6_final)
 
 # FINAL REPORTS, GDS AND VIEWS
+# $(call recovered_views,FOLDER,DESIGN[,SETTINGS])
 define recovered_views
 $(1)/reports/final_%.txt: $(1)/6_final.odb $(SIG)/flow/final_report.tcl.sha $(SIG)/constraints/$(2).func.sdc.sha $(FLOW_COMMON)
-	$$(call openroad_in,$(2),$(1),flow/final_report.tcl,final_report_$$*,CORNER=$$*)
+	$$(call openroad_in,$(2),$(1),flow/final_report.tcl,final_report_$$*,CORNER=$$* $(3))
 
 $(1)/$(2).lef: $(1)/6_final.odb $(SIG)/flow/abstract_lef.tcl.sha $(FLOW_COMMON)
-	$$(call openroad_in,$(2),$(1),flow/abstract_lef.tcl,abstract_lef,ABSTRACT_STAGE=6_final)
+	$$(call openroad_in,$(2),$(1),flow/abstract_lef.tcl,abstract_lef,ABSTRACT_STAGE=6_final $(3))
 
 $(1)/$(2)_%.lib: $(1)/6_final.odb $(SIG)/flow/timing_view.tcl.sha $(SIG)/flow/port_edges.tcl.sha $(SIG)/constraints/$(2).func.sdc.sha $(FLOW_COMMON)
-	$$(call openroad_in,$(2),$(1),flow/timing_view.tcl,timing_view_$$*,CORNER=$$* ABSTRACT_STAGE=6_final)
+	$$(call openroad_in,$(2),$(1),flow/timing_view.tcl,timing_view_$$*,CORNER=$$* ABSTRACT_STAGE=6_final $(3))
 
 # The view and the final report of a corner write the same SPEF file.
 $(1)/$(2)_slow.lib: | $(1)/reports/final_slow.txt

@@ -282,14 +282,35 @@ set above [lmap name [dict keys $grid_layers] { expr {[[$tech findLayer $name] g
 result [expr {[llength $above] == 0}] "grid layers" "[lsort [dict keys $grid_layers]]"
 
 # SCAN
+# A spare flop (spare_*) stays off the chains, with its clock, data and scan
+# pins on a low tie cell and its reset on a high one.
+proc tied_to {iterm master} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} { return [expr {[[[$other getInst] getMaster] getName] eq $master}] }
+  }
+  return 0
+}
 set plain {}
 set scan_flops {}
+set spare_flops {}
+set untied {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[regexp {^sg13g2_(dfrbp|dfrbpq|dlhq|dlhr|dlhrq|dllr|dllrq)_} $master]} { lappend plain [$inst getName] }
-  if {[$inst findITerm SCD] ne "NULL"} { lappend scan_flops $inst }
+  if {[$inst findITerm SCD] eq "NULL"} continue
+  if {[string match spare_* [$inst getName]]} {
+    lappend spare_flops $inst
+    set tied [tied_to [$inst findITerm RESET_B] sg13g2_tiehi]
+    foreach pin {CLK D SCD SCE} { if {![tied_to [$inst findITerm $pin] sg13g2_tielo]} { set tied 0 } }
+    if {!$tied} { lappend untied [$inst getName] }
+  } else {
+    lappend scan_flops $inst
+  }
 }
 result [expr {[llength $plain] == 0}] "scan flops" "[llength $scan_flops] scan flops, [llength $plain] flops or latches without scan [lrange $plain 0 3]"
+result [expr {[llength $untied] == 0}] "spare flops" "[llength $spare_flops] spare flops, [llength $untied] not tied off [lrange $untied 0 3]"
 
 set scan_enable [$block findBTerm scan_en]
 set unenabled 0
@@ -328,6 +349,7 @@ foreach chain $scan_ports {
   result [expr {$fault eq ""}] "chain $chain" [expr {$fault eq "" ? "$length flops clocked from [dict keys $domains]" : $fault}]
 }
 set off [expr {[llength $scan_flops] - [dict size $on_chain]}]
+foreach flop $spare_flops { if {[dict exists $on_chain [$flop getName]]} { incr off } }
 result [expr {$off == 0}] "chain coverage" "$off scan flops on no chain"
 
 if {$design eq "quorn_fld"} {

@@ -27,7 +27,7 @@ def spef_body(path):
         return hashlib.sha256(b"".join(line for line in stream if not line.startswith(b"*DATE"))).hexdigest()
 
 
-def views(folder, level, stage):
+def views(folder, level, stage, spares):
     base = folder
     listed = [
         (f"gds/{level}.gds", "GDS, merged with the kit's cells and memories", f"{base}/{stage}.gds", None),
@@ -38,6 +38,8 @@ def views(folder, level, stage):
         listed.append((f"lib/{level}_{corner}.lib", f"Liberty timing model, {corner} corner", f"{base}/{level}_{corner}.lib", f"lib_{corner}"))
     for corner in CORNERS:
         listed.append((f"spef/{level}_{corner}.spef", f"SPEF, {corner} corner", f"{base}/{stage}_{corner}.spef", f"spef_{corner}"))
+    if spares:
+        listed.append((f"spares/{level}.tsv", "spare cells: instance, master, origin and orientation", f"{base}/spares.tsv", "spares"))
     return listed
 
 
@@ -50,7 +52,7 @@ def session(level, work, threads, stage, name, script, settings, log, origin):
     log(f"{level}: {name} written from {origin} (exit {result.returncode})")
 
 
-def regenerate(level, odb, work, threads, stage, log):
+def regenerate(level, odb, work, threads, stage, log, spares):
     """Write every view that derives from the database again, in fresh sessions."""
     os.makedirs(work, exist_ok=True)
     link = os.path.join(work, f"{stage}.odb")
@@ -67,11 +69,19 @@ def regenerate(level, odb, work, threads, stage, log):
     for corner in CORNERS:
         written[f"lib_{corner}"] = os.path.join(work, f"{level}_{corner}.lib")
         written[f"spef_{corner}"] = os.path.join(work, f"{stage}_{corner}.spef")
+    if spares:
+        written["spares"] = os.path.join(work, "spares.tsv")
     for path in written.values():
         if os.path.exists(path):
             os.remove(path)
     for name, script, settings in sessions:
         session(level, work, threads, stage, name, script, settings, log, f"{odb} again")
+    if spares:
+        with open(os.path.join(work, "spares.log"), "w") as out:
+            result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "scripts/spare_list.tcl"],
+                                    env=dict(os.environ, DESIGN=level, ODB=link, OUT=written["spares"]),
+                                    stdout=out, stderr=subprocess.STDOUT)
+        log(f"{level}: spares written from {odb} again (exit {result.returncode})")
     return written
 
 
@@ -102,6 +112,7 @@ def main():
     parser.add_argument("--folder-suffix", default="", help="each level's folder under --flow is LEVEL followed by this")
     parser.add_argument("--signoff-name", action="append", default=[], metavar="LEVEL=NAME")
     parser.add_argument("--bound", type=float, default=0.005)
+    parser.add_argument("--spares", action="store_true", help="each level's spare list is a view too")
     parser.add_argument("levels", nargs="+")
     args = parser.parse_args()
     names = dict(item.split("=", 1) for item in args.signoff_name)
@@ -156,7 +167,7 @@ def main():
             continue
         odb, signed = databases[level]
         folder = os.path.join(args.flow, level + args.folder_suffix)
-        listed = views(folder, level, args.stage)
+        listed = views(folder, level, args.stage, args.spares)
         constraints = [f"constraints/{level}.{mode}.sdc" for mode in MODES]
         missing = [source for source in [source for _, _, source, _ in listed] + constraints if not os.path.exists(source)]
         for source in missing:
@@ -164,7 +175,7 @@ def main():
         if missing:
             continue
         work = os.path.join(args.work, level)
-        written = regenerate(level, odb, work, args.threads, args.stage, print)
+        written = regenerate(level, odb, work, args.threads, args.stage, print, args.spares)
         for name, kind, source, derived in listed:
             digest = sha256(source)
             for signer, expected in recorded.get(source, []):

@@ -93,14 +93,34 @@ foreach chain $chain_ports {
 }
 
 # COVERAGE
+# A spare flop (spare_*) stays off the chains, with its clock, data and scan
+# pins on a low tie cell and its reset on a high one.
+proc tied_to {iterm master} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} { return [expr {[[[$other getInst] getMaster] getName] eq $master}] }
+  }
+  return 0
+}
 set scan_flops 0
 set off {}
+set spares 0
+set untied {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL"} continue
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+    set tied [expr {![dict exists $seen [$inst getName]] && [tied_to [$inst findITerm RESET_B] sg13g2_tiehi]}]
+    foreach pin {CLK D SCD SCE} { if {![tied_to [$inst findITerm $pin] sg13g2_tielo]} { set tied 0 } }
+    if {!$tied} { lappend untied [$inst getName] }
+    continue
+  }
   incr scan_flops
   if {![dict exists $seen [$inst getName]]} { lappend off [$inst getName] }
 }
 puts $out "flops $scan_flops off [llength $off] {[lrange $off 0 4]}"
-puts "scan flops: $scan_flops, on no chain: [llength $off]"
+puts $out "spares $spares untied [llength $untied] {[lrange $untied 0 4]}"
+puts "scan flops: $scan_flops, on no chain: [llength $off], spare flops: $spares, not tied off: [llength $untied]"
 close $order
 close $out

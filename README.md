@@ -11,6 +11,14 @@ spectrometer's 288-bit bus through two register stages.
 
 ## Status
 
+**Release 1.2 is in development and not signed off.** It adds ECO resources to each level's signed-off 1.1
+database as a scripted stage (flow/eco_resources.tcl, `make part-eco` and `make top-eco`, configurations
+signoff/fld_part_1_2.toml and signoff/quorn_fld_1_2.toml): spare gate and flop groups on a regular grid with their
+tie cells, decaps in every gap of four sites or more, and the clock trunks' spacing rule restored and routed. The
+decap trial of run 031 found no M1.b marker with decaps in every gap of either 1.1 level, so the statement that
+kept them out of 1.0 and 1.1 is not reproduced. The open items of 1.2 are listed under Open items below. Releases
+1.1 and 1.0 stand as described next, and `make release` still runs release 1.1.
+
 **Release 1.1 is commit c67c19e**, signed off at both levels. Run 030, `make -j3 release` from a clean checkout
 into an empty build folder, built release 1.0's databases again byte for byte, ran the power recovery stage on each
 level, and gave `SIGNOFF PASS` for both 1.1 configurations (signoff/fld_part_1_1.toml and
@@ -84,6 +92,12 @@ unchanged. The partition's goal is met by 0.04 mW.
 
 Open items:
 
+- Release 1.2 is not signed off and has no release run. Spares and decaps are placed at both levels; the clock
+  trunks' spacing rule is the open part. Routing the 42 partition trunks again from scratch with the rule moved the
+  partition's worst setup between +0.107 and +0.005 ns and its mean register arrival by up to +0.054 ns at slow
+  from one run to the next, and keeping the 1.1 wires and letting the router mend them held one tile of its fifth
+  pass for 11 minutes and left the top trial 0.10 ns short of setup (flow figures; runs 032 and 033 give the
+  attempts). Sign-off of the 1.2 configurations, the hand-off with the spare lists and the release run follow.
 - Mutants: the full-counter test (`make check-counter-full`) is a bench of its own, so sign-off's mutant check
   still counts that mutant as a survivor (the bars pass).
 - The flow's extraction is OpenROAD's with the kit's nominal rules, scaled as `signoff` scales it; no other
