@@ -828,6 +828,49 @@ enables are held low. The memories are not tested by scan, and their BIST inputs
 The 21 chains hold all 11,876 flops. Shift is timed at 40 ns in the shift SDCs. Capture runs at the functional
 clocks with ``scan_mode`` high, and no capture mode is constrained.
 
+ECO resources (release 1.2, in development)
+-------------------------------------------
+
+Release 1.2 adds spare cells and decaps to each level, so that a later logic fix can be made in metal alone. Its
+databases are built by ``make part-eco`` and ``make top-eco`` on the 1.1 databases and are not yet signed off or
+delivered. The figures below are those of the development build (runs 032 and 033).
+
+.. list-table:: Spare groups
+   :header-rows: 1
+
+   * - level
+     - grid
+     - groups
+     - cells
+   * - ``fld_part``
+     - 8 x 3 points at 270 x 193 um from (135, 96) um, points on the memories left out
+     - 14, each 4 ``nand2_1``, 4 ``nor2_1``, 2 ``inv_2``, 2 ``mux2_1``, 2 ``xor2_1``, ``a21oi_1``, ``o21ai_1``,
+       2 ``sdfrbpq_1``, ``buf_4``, 6 ``tielo``, ``tiehi``
+     - 364 (1.53% of the level's cells)
+   * - ``quorn_fld``
+     - 4 x 8 points at 268 x 305 um from (2342, 171) um in the east region, points on the average memories moved
+       between them; the west strip's points that its input buffers need
+     - 29 east groups with one ``mux2_1`` and one ``xor2_1`` each, 4 west groups without flops
+     - 743 (2.81%, trial of run 033)
+
+Every placed standard cell lies within 300 um (Manhattan, centre to centre) of a group: 248 um at most in the
+partition, 287 um in the top's trial. Spare instances and their nets are named ``spare_GRID_cCOLrROW_...``, and
+each 1.2 level writes its spare list (build/flow/LEVEL_1_2/spares.tsv: instance, master, origin in um,
+orientation), which the 1.2 hand-off carries as spares/LEVEL.tsv.
+
+- Ties: every spare input is tied, in groups of at most eight inputs to one ``tielo`` or ``tiehi`` of its own
+  group, because the kit's fanout limit of 8 holds on tie nets. The flops' ``CLK``, ``D``, ``SCD`` and ``SCE`` are
+  tied low and ``RESET_B`` high. Outputs are open.
+- A spare flop is on no scan chain and adds no clock load. A fix that uses one connects its ``CLK`` to the output
+  net of the nearest clock-tree leaf (``clkbuf_leaf_*``, at most eight sinks each, so a leaf with eight sinks
+  cannot take it), and its ``SCD`` and ``SCE`` stay tied, so the chains and the test patterns stay as they are.
+  The scan and floorplan checks hold every ``spare_*`` flop tied off and off the chains.
+- A metal-only change may use Metal1 to Metal5 in the partition and up to TopMetal1 at the top, as the levels
+  route. Base layers, cells and places stay, which sign-off's ``base_layers`` frozen item checks.
+- Decaps (``sg13g2_decap_8`` and ``sg13g2_decap_4``) fill every gap of four sites or more: 16,592 and 3,269 in the
+  partition (89.4% of its free row area). Plain filler takes the rest. The trial of run 031 found no DRC marker
+  with decaps beside any cell of either level.
+
 Not checked
 -----------
 

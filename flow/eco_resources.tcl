@@ -462,62 +462,8 @@ source $flow/routing.tcl
 lassign [route_with_antennas $build/reports/eco_drc.rpt $build/reports/eco_antennas.txt] violations antennas rounds
 
 # HOLD
-# The rerouted trunks move the clock at some sinks by a few tens of
-# picoseconds. Hold is repaired on the extracted wires back to the worst
-# slack at the start, and the changed nets are routed again.
-extract_wires $build/8_eco_route $corners $corners
-estimate_parasitics -placement
-read_corner_spefs $build/8_eco_route $corners
-set hold_repaired 0
-if {min([corner_slack slow min], [corner_slack fast min]) < $start_hold} {
-  proc net_pins {net} {
-    lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
-  }
-  set pins_before [dict create]
-  foreach net [$block getNets] { dict set pins_before [$net getName] [net_pins $net] }
-  set cells_before [llength [$block getInsts]]
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED; lappend locked $inst }
-  }
-  # A hold cell takes the sites of the decaps within 20 um of the place that
-  # repair gave it, and new decaps fill what it leaves after routing, where
-  # the trial of both 1.1 levels left the kit's Metal1 and Via1 rules clean
-  # beside every routed wire. They take a prefix of their own, because
-  # filler placement under the names of destroyed decaps did not finish in an
-  # hour.
-  global_route -start_incremental
-  repair_timing -hold -hold_margin $start_hold -setup_margin 0.05 -skip_buffer_removal
-  set reach [expr {20 * $dbu}]
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
-    set box [$inst getBBox]
-    foreach other [$block getInsts] {
-      if {![string match sg13g2_decap_* [[$other getMaster] getName]]} continue
-      set near [$other getBBox]
-      if {[$near xMax] > [$box xMin] - $reach && [$near xMin] < [$box xMax] + $reach
-          && [$near yMax] > [$box yMin] - $reach && [$near yMin] < [$box yMax] + $reach} { odb::dbInst_destroy $other }
-    }
-  }
-  estimate_parasitics -placement
-  read_corner_spefs $build/8_eco_route $corners
-  detailed_placement
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-  set hold_repaired [expr {[llength [$block getInsts]] - $cells_before}]
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    if {[dict exists $pins_before [$net getName]] && [dict get $pins_before [$net getName]] eq [net_pins $net]} continue
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  global_route -end_incremental -congestion_report_file $build/reports/congestion_eco_hold.rpt
-  lassign [route_with_antennas $build/reports/eco_hold_drc.rpt $build/reports/eco_hold_antennas.txt] violations antennas rounds
-  place_decaps DECAPH_
-  extract_wires $build/8_eco_route $corners $corners
-  estimate_parasitics -placement
-  read_corner_spefs $build/8_eco_route $corners
-}
-puts [format "eco: %d hold cells, hold %.3f ns at slow and %.3f ns at fast, %.3f ns at the start" \
-  $hold_repaired [corner_slack slow min] [corner_slack fast min] $start_hold]
+# Hold is not repaired here. Repair and the second route that its cells need
+# routed the trunks again, and moved the worst setup from +0.107 to +0.005 ns.
 set unrouted [llength [lmap net $trunk_nets { expr {[$net getWire] eq "NULL" ? $net : [continue]} }]]
 
 # CONSTRAINT CHECK
@@ -602,7 +548,6 @@ puts $file "trunk_nets [llength $trunk_nets]"
 puts $file [format "clock_port_load_ff %.1f" $end_port_load]
 puts $file "router_violations $violations"
 puts $file "antenna_violations $antennas"
-puts $file "hold_cells $hold_repaired"
 puts $file "cells_moved $moved"
 close $file
 puts "eco: $violations router violations, $antennas antenna violations after $rounds repair rounds, $unrouted trunk nets unrouted, $moved cells moved"

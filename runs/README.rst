@@ -433,6 +433,33 @@ with each corner in a session of its own. Cell area leaves out the macros and th
      - 0
      - 0 (sign-off)
      - 499,929
+   * - 031
+     - both
+     - decap trial on the 1.1 databases: 0 DRC markers with decaps in every gap, 534 M1.b with decaps off their sites
+     -
+     -
+     -
+     -
+     - 0 (kit deck)
+     -
+   * - 032
+     - fld_part
+     - release 1.2 ECO stage (development): 14 spare groups, 19,861 decaps, 42 trunks routed again with their rule; flow figures
+     - +0.107
+     - 0
+     - +0.179 / +0.101
+     - 0
+     - 0 (router)
+     - 342,259
+   * - 033
+     - quorn_fld
+     - release 1.2 ECO trials on the 1.1 partition: 33 spare groups, trunks routed again or mended; flow figures
+     - −0.101
+     - −0.19
+     - +0.283 / +0.097
+     - 0
+     - 0 (router)
+     - 509,563
 
 Records: ``001-first-synthesis.rst``, ``002-test-inputs-at-placement.rst``, ``003-top-port-buffers.rst``,
 ``004-placed-levels.rst``, ``008-outline-at-rtl-freeze.rst``, ``009-partition-congestion.rst``,
@@ -443,7 +470,8 @@ Records: ``001-first-synthesis.rst``, ``002-test-inputs-at-placement.rst``, ``00
 ``019-wire-limit-endpoint-hold-and-make-signoff.rst``, ``020-scaled-estimates-pin-budget-and-clock-root.rst``, ``023-make-signoff-both-levels-pass.rst``,
 ``024-release-run-of-332cbeb.rst``, ``025-release-run-of-0321506.rst``,
 ``026-release-1.0-run-of-3f385f3.rst``, ``027-power-of-release-1.0-and-trials.rst``,
-``028-partition-power-recovery.rst``, ``029-top-power-recovery.rst`` and ``030-release-1.1-run-of-c67c19e.rst``.
+``028-partition-power-recovery.rst``, ``029-top-power-recovery.rst``, ``030-release-1.1-run-of-c67c19e.rst``,
+``031-decap-trial.rst``, ``032-partition-eco-resources.rst`` and ``033-top-eco-resources-trials.rst``.
 Records 005, 006 and
 007 cover the scan and unknown-output checks, the flat timing and TopMetal2 checks, and the channel-table size. The
 placed levels are in ``fld_part-place.png`` and ``quorn_fld-place.png``, with cells in blue, macros in grey, and the
@@ -455,5 +483,5 @@ their lower layers are blocked. The pictures of the routed levels, both congesti
 small pictures (``quorn_fld-route-small.png``, ``fld_part-route-small.png``, drawn by scripts/layout_image.py at
 800 pixels wide) are of run 026, the partition's drawn from run 025's database, which run 026 built again byte for
 byte. ``quorn_fld-1.1-route-small.png`` and ``fld_part-1.1-route-small.png`` are release 1.1's levels, drawn the same
-way from the development build of runs 028 and 029, whose databases run 030 built again byte for byte. The others
-are of run 014.
+way from the development build of runs 028 and 029, whose databases run 030 built again byte for byte. ``fld_part-1.2-spares-decaps.png`` and ``fld_part-1.2-spare-group.png`` are the partition of run 032, drawn by
+scripts/eco_image.py with the spare groups framed in red and the decaps in green. The others are of run 014.

@@ -14,6 +14,8 @@ gds = "build/flow/quorn_fld_1_2/6_final.gds"
 [frozen]
 start = "build/flow/quorn_fld_1_1/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "placement"]
+except = ["spare_*_sdfrbpq_1_*"]
+reason = "the spare flops are registers added with their clock, data and scan pins tied low and their reset tied high, on no scan chain"
 
 [[goal]]
 figure = "power_mw"

@@ -92,12 +92,14 @@ unchanged. The partition's goal is met by 0.04 mW.
 
 Open items:
 
-- Release 1.2 is not signed off and has no release run. Spares and decaps are placed at both levels; the clock
-  trunks' spacing rule is the open part. Routing the 42 partition trunks again from scratch with the rule moved the
-  partition's worst setup between +0.107 and +0.005 ns and its mean register arrival by up to +0.054 ns at slow
-  from one run to the next, and keeping the 1.1 wires and letting the router mend them held one tile of its fifth
-  pass for 11 minutes and left the top trial 0.10 ns short of setup (flow figures; runs 032 and 033 give the
-  attempts). Sign-off of the 1.2 configurations, the hand-off with the spare lists and the release run follow.
+- Release 1.2 is not signed off and has no release run. Spares and decaps are placed at both levels. The clock
+  trunks' spacing rule costs timing: in the partition (run 032) the trunks routed again with the rule give +0.107 ns
+  setup (1.1: +0.114) and +0.101 ns hold at fast (1.1: +0.115, so 4 ps outside the 10 ps band asked of 1.2), and
+  the `clk` port net is 166.7 fF (1.0: 157, 1.1: 190). Repairing that hold needs a second route, which routed the
+  trunks again and cost 0.10 ns of setup, and keeping the 1.1 wires for the router to mend held one tile for 11
+  minutes. At the top the trials of run 033 end 0.10 to 0.12 ns short of setup at a clock-gate check whose chain
+  was tuned in 1.1. Sign-off of both 1.2 configurations, the hand-off with the spare lists and the release run
+  are still to be made.
 - Mutants: the full-counter test (`make check-counter-full`) is a bench of its own, so sign-off's mutant check
   still counts that mutant as a survivor (the bars pass).
 - The flow's extraction is OpenROAD's with the kit's nominal rules, scaled as `signoff` scales it; no other
