@@ -13,7 +13,7 @@
 ##                            the checks of make signoff and the trunk rule check on the 1.2 levels
 ## release-1-2                release 1.2: make signoff-1-2, sign-off's release bars on both 1.2 configurations, the
 ##                            hand-off of the 1.2 levels with its spare lists and checks, and the sky130 reference with
-##                            its bench runs and the port table. Run it as make -j3 release-1-2 (or make -j3 release).
+##                            its bench runs and the port table. Run it as make -j3 release-1-2.
 
 # RELEASE 1.2
 # Each level's 1.2 folder holds the ECO stage (8_eco.odb) and its filled
