@@ -85,6 +85,45 @@ frozen check with ``keep`` ports, pins, pin order, outline, logic and placement 
 failed on the 28 spare flops as added registers, and passes with them named in ``except``
 (``spare_*_sdfrbpq_1_*``); no 1.1 cell moved.
 
+Sign-off
+--------
+
+``make signoff-1-2-part`` (``signoff run signoff/fld_part_1_2.toml --record``, development build, 1,332 s)::
+
+    PASS  frozen       7 of 7 items passed, 84 s
+            note: logic: frozen.except allows 28 changes
+    PASS  constrained  19 of 19 items passed, 520 s
+    SIGNOFF PASS fld_part_1_2: 30 passed; not applicable: rebuilt, levels, faults, record
+    figures: ... power_mw=24.163 ... setup_slack_ns=0.10692 hold_slack_ns=0.10063 ...
+
+.. list-table:: Partition, release 1.1 (run 030) against the 1.2 development build (sign-off figures)
+   :header-rows: 1
+
+   * - figure
+     - 1.1
+     - 1.2 development
+     - asked of 1.2
+   * - setup / hold
+     - +0.114 / +0.115 ns
+     - +0.107 / +0.101 ns
+     - within 10 ps of 1.1: setup met, hold missed by 4 ps
+   * - power on the workload at typical
+     - 24.16 mW
+     - 24.163 mW
+     - at most 24.2 mW: met
+   * - ``clk`` port net
+     - 189.5 fF (flow)
+     - 166.7 fF (flow)
+     - near 1.0's 157 fF
+   * - cell area (no filler or decap)
+     - 337,382 um²
+     - 342,259 um²
+     -
+
+DRC, LVS, routing, antennas, IR drop, gate simulation, equivalence and the crossings all pass with the spares and
+decaps in. Sign-off's constrained check passes with the spare flops' clock pins tied low. The own checks of the
+release (scan shift, unknowns, flat timing and the rest) have not run on the 1.2 databases.
+
 Pictures: fld_part-1.2-spares-decaps.png (spare groups framed in red, decaps in green, other cells and wires
 muted) and fld_part-1.2-spare-group.png (group ``spare_grid_c0r0``), drawn by scripts/eco_image.py from run 5.
 

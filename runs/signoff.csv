@@ -29,6 +29,21 @@ fld_part_1_1,setup_slack_ns,0.113913
 fld_part_1_1,synth_cells,18292
 fld_part_1_1,timed_endpoints,9116
 fld_part_1_1,wire_length_um,1.19595e+06
+fld_part_1_2,bench_cycles,14650
+fld_part_1_2,bench_sample_rate_msps,460
+fld_part_1_2,bench_window_cycles,8704
+fld_part_1_2,cell_area_um2,342259
+fld_part_1_2,core_area_um2,1.25116e+06
+fld_part_1_2,die_area_um2,1.25227e+06
+fld_part_1_2,excepted_endpoints,0
+fld_part_1_2,exceptions,4
+fld_part_1_2,hold_slack_ns,0.100631
+fld_part_1_2,period_ns,8.695
+fld_part_1_2,power_mw,24.1633
+fld_part_1_2,setup_slack_ns,0.106922
+fld_part_1_2,synth_cells,18292
+fld_part_1_2,timed_endpoints,9116
+fld_part_1_2,wire_length_um,1.19943e+06
 quorn_fld,bench_cycles,14650
 quorn_fld,bench_sample_rate_msps,460
 quorn_fld,bench_window_cycles,8704
