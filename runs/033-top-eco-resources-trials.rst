@@ -1,5 +1,5 @@
-033 Top ECO resources for release 1.2 (trials)
-===============================================
+033 Top ECO resources for release 1.2 (development)
+====================================================
 
 flow/eco_resources.tcl on the top's signed-off 1.1 database (build/flow/quorn_fld_1_1/6_final.odb, sha256
 ef934a983a93), timed with the 1.1 partition's views because the 1.2 partition did not exist yet, four threads,
@@ -49,5 +49,25 @@ Clock trunks
 In both the 102 trunk nets came out about 9% heavier (the 36 whose names the comparison matched went from 1.097 to
 1.194 pF at slow), and the worst path became the clock-gate check of the framer's FIFO entry 7: its enable leaves
 ``u_merger.swapped[0]`` on the register tree and meets the gate's clock at the end of the 11-buffer chain that
-release 1.1 tuned to its routed arrival, and the two trees no longer moved together. The trial with decaps placed
-before routing, which gave the partition its best routing, was stopped with the fault of run 032 before it reported.
+release 1.1 tuned to its routed arrival, and the two trees no longer moved together. A trial with decaps placed
+before routing was stopped with the fault of run 032 before it reported.
+
+The stage as committed
+----------------------
+
+``make top-eco`` then ran the stage as run 032 left it (trunks routed again with the decaps in place, one route,
+no hold repair) on the 1.2 partition's views, in the development build, in 1,439 s::
+
+    eco: 27201 cells, 509542 um2, WNS 0.170 ns, TNS 0.00 ns, hold slow 0.239 ns, hold fast 0.064 ns
+    eco: mean register arrival at slow 3.067 ns, 3.065 ns at the start
+    eco: mean register arrival at fast 1.354 ns, 1.349 ns at the start
+    eco: clock port net clk 18.7 fF, 18.8 fF at the start
+    eco: 0 router violations, 0 antenna violations after 0 repair rounds, 0 trunk nets unrouted, 0 cells moved
+
+Its router passes took 7 min 53 s, 7 min 19 s, 1 min 19 s and 47 s, then a few seconds each, 17 min 40 s in all,
+so no pass reached 10 minutes. Setup held (+0.170 ns in the flow against +0.163 at the start), the mean register
+arrival moved by 2 and 5 ps, and hold at fast fell by 0.019 ns, outside the 10 ps asked of release 1.2.
+``make check-trunk-rule``: ``PASS trunk rule: the same 102 nets, each routed with clock_trunk``. The scan shift
+check passed on both 1.2 levels (21 top chains, 4016 scan flops, 58 spare flops tied off and on no chain), and so
+did both floorplan checks. Pictures: quorn_fld-1.2-spares-decaps.png and quorn_fld-1.2-spare-group.png (group
+``spare_east_c1r3``).

@@ -460,6 +460,15 @@ with each corner in a session of its own. Cell area leaves out the macros and th
      - 0
      - 0 (router)
      - 509,563
+   * - 033
+     - quorn_fld
+     - release 1.2 ECO stage as committed, on the 1.2 partition: 33 spare groups, 139,882 decaps, 102 trunks routed again; flow figures
+     - +0.170
+     - 0
+     - +0.239 / +0.064
+     - 0
+     - 0 (router)
+     - 509,542
 
 Records: ``001-first-synthesis.rst``, ``002-test-inputs-at-placement.rst``, ``003-top-port-buffers.rst``,
 ``004-placed-levels.rst``, ``008-outline-at-rtl-freeze.rst``, ``009-partition-congestion.rst``,
@@ -483,5 +492,6 @@ their lower layers are blocked. The pictures of the routed levels, both congesti
 small pictures (``quorn_fld-route-small.png``, ``fld_part-route-small.png``, drawn by scripts/layout_image.py at
 800 pixels wide) are of run 026, the partition's drawn from run 025's database, which run 026 built again byte for
 byte. ``quorn_fld-1.1-route-small.png`` and ``fld_part-1.1-route-small.png`` are release 1.1's levels, drawn the same
-way from the development build of runs 028 and 029, whose databases run 030 built again byte for byte. ``fld_part-1.2-spares-decaps.png`` and ``fld_part-1.2-spare-group.png`` are the partition of run 032, drawn by
-scripts/eco_image.py with the spare groups framed in red and the decaps in green. The others are of run 014.
+way from the development build of runs 028 and 029, whose databases run 030 built again byte for byte. ``fld_part-1.2-spares-decaps.png``, ``fld_part-1.2-spare-group.png``, ``quorn_fld-1.2-spares-decaps.png`` and
+``quorn_fld-1.2-spare-group.png`` are the levels of runs 032 and 033, drawn by scripts/eco_image.py with the spare
+groups framed in red and the decaps in green. The others are of run 014.

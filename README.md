@@ -11,7 +11,7 @@ spectrometer's 288-bit bus through two register stages.
 
 ## Status
 
-**Release 1.2 is in development and not signed off.** It adds ECO resources to each level's signed-off 1.1
+**Release 1.2 is in development and not released.** It adds ECO resources to each level's signed-off 1.1
 database as a scripted stage (flow/eco_resources.tcl, `make part-eco` and `make top-eco`, configurations
 signoff/fld_part_1_2.toml and signoff/quorn_fld_1_2.toml): spare gate and flop groups on a regular grid with their
 tie cells, decaps in every gap of four sites or more, and the clock trunks' spacing rule restored and routed. The
@@ -92,14 +92,15 @@ unchanged. The partition's goal is met by 0.04 mW.
 
 Open items:
 
-- Release 1.2 is not signed off and has no release run. Spares and decaps are placed at both levels. The clock
-  trunks' spacing rule costs timing: in the partition (run 032) the trunks routed again with the rule give +0.107 ns
-  setup (1.1: +0.114) and +0.101 ns hold at fast (1.1: +0.115, so 4 ps outside the 10 ps band asked of 1.2), and
-  the `clk` port net is 166.7 fF (1.0: 157, 1.1: 190). Repairing that hold needs a second route, which routed the
-  trunks again and cost 0.10 ns of setup, and keeping the 1.1 wires for the router to mend held one tile for 11
-  minutes. At the top the trials of run 033 end 0.10 to 0.12 ns short of setup at a clock-gate check whose chain
-  was tuned in 1.1. Sign-off of both 1.2 configurations, the hand-off with the spare lists and the release run
-  are still to be made.
+- Release 1.2 has no release run, and its top is not signed off yet. Spares and decaps are placed at both levels,
+  the clock trunks carry their rule again at both levels, and the partition's development build gives SIGNOFF PASS
+  (run 032: +0.107 / +0.101 ns, 24.163 mW). Hold misses the 10 ps band asked of 1.2 at both levels: the partition
+  by 4 ps (1.1: +0.115 ns) and the top by 9 ps in the flow (+0.064 against +0.083 ns), because the trunks routed
+  again with the rule come out heavier between the finished signal wires. Repairing that hold needs a second
+  route, which routed the trunks again and cost the partition 0.10 ns of setup, and keeping the 1.1 wires for the
+  router to mend held one tile for 11 minutes (runs 032 and 033). The partition's `clk` port net is 166.7 fF
+  (1.0: 157, 1.1: 190). The own checks that need both signed-off levels (flat timing, cross-level clocks), the
+  hand-off with the spare lists and the release run are still to be made.
 - Mutants: the full-counter test (`make check-counter-full`) is a bench of its own, so sign-off's mutant check
   still counts that mutant as a survivor (the bars pass).
 - The flow's extraction is OpenROAD's with the kit's nominal rules, scaled as `signoff` scales it; no other
