@@ -851,10 +851,10 @@ delivered. The figures below are those of the development build (runs 032 and 03
      - 4 x 8 points at 268 x 305 um from (2342, 171) um in the east region, points on the average memories moved
        between them; the west strip's points that its input buffers need
      - 29 east groups with one ``mux2_1`` and one ``xor2_1`` each, 4 west groups without flops
-     - 743 (2.81%, trial of run 033)
+     - 743 (2.81%)
 
 Every placed standard cell lies within 300 um (Manhattan, centre to centre) of a group: 248 um at most in the
-partition, 287 um in the top's trial. Spare instances and their nets are named ``spare_GRID_cCOLrROW_...``, and
+partition, 287 um in the top. Spare instances and their nets are named ``spare_GRID_cCOLrROW_...``, and
 each 1.2 level writes its spare list (build/flow/LEVEL_1_2/spares.tsv: instance, master, origin in um,
 orientation), which the 1.2 hand-off carries as spares/LEVEL.tsv.
 
@@ -868,7 +868,7 @@ orientation), which the 1.2 hand-off carries as spares/LEVEL.tsv.
 - A metal-only change may use Metal1 to Metal5 in the partition and up to TopMetal1 at the top, as the levels
   route. Base layers, cells and places stay, which sign-off's ``base_layers`` frozen item checks.
 - Decaps (``sg13g2_decap_8`` and ``sg13g2_decap_4``) fill every gap of four sites or more: 16,592 and 3,269 in the
-  partition (89.4% of its free row area). Plain filler takes the rest. The trial of run 031 found no DRC marker
+  partition (89.4% of its free row area), 135,342 and 4,540 in the top (91.8%). Plain filler takes the rest. The trial of run 031 found no DRC marker
   with decaps beside any cell of either level.
 
 Not checked
