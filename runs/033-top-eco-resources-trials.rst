@@ -71,3 +71,20 @@ arrival moved by 2 and 5 ps, and hold at fast fell by 0.019 ns, outside the 10 p
 check passed on both 1.2 levels (21 top chains, 4016 scan flops, 58 spare flops tied off and on no chain), and so
 did both floorplan checks. Pictures: quorn_fld-1.2-spares-decaps.png and quorn_fld-1.2-spare-group.png (group
 ``spare_east_c1r3``).
+
+Sign-off
+--------
+
+``signoff run signoff/quorn_fld_1_2.toml --record -j 6`` on the development build, after the partition's PASS of
+run 032 (2,700 s)::
+
+    PASS  frozen ...
+    PASS  ir           2 of 2 items passed, 2687 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    figures: ... power_mw=135.59 ... setup_slack_ns=0.11945 hold_slack_ns=0.063511 ...
+    SIGNOFF PASS quorn_fld_1_2: 31 passed; not applicable: rebuilt, faults, record
+
+Against release 1.1 (run 030): setup +0.119 ns (1.1 +0.112), hold +0.064 ns (1.1 +0.083, 9 ps outside the 10 ps
+band asked of 1.2), 135.59 mW with the partitions (goal 137.8 mW, 1.1 135.47 mW). TM2.bR on the 1.2 GDS: 0
+violations.

@@ -76,3 +76,19 @@ quorn_fld_1_1,setup_slack_ns,0.112166
 quorn_fld_1_1,synth_cells,14017
 quorn_fld_1_1,timed_endpoints,20348
 quorn_fld_1_1,wire_length_um,2.83868e+06
+quorn_fld_1_2,bench_cycles,14650
+quorn_fld_1_2,bench_sample_rate_msps,460
+quorn_fld_1_2,bench_window_cycles,8704
+quorn_fld_1_2,cell_area_um2,509542
+quorn_fld_1_2,core_area_um2,7.94977e+06
+quorn_fld_1_2,die_area_um2,8.17285e+06
+quorn_fld_1_2,excepted_endpoints,318
+quorn_fld_1_2,exceptions,14
+quorn_fld_1_2,hold_slack_ns,0.063511
+quorn_fld_1_2,max_delays_ns,66.085
+quorn_fld_1_2,period_ns,8.695
+quorn_fld_1_2,power_mw,135.587
+quorn_fld_1_2,setup_slack_ns,0.11945
+quorn_fld_1_2,synth_cells,14017
+quorn_fld_1_2,timed_endpoints,20348
+quorn_fld_1_2,wire_length_um,2.84395e+06

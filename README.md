@@ -92,10 +92,10 @@ unchanged. The partition's goal is met by 0.04 mW.
 
 Open items:
 
-- Release 1.2 has no release run, and its top is not signed off yet. Spares and decaps are placed at both levels,
-  the clock trunks carry their rule again at both levels, and the partition's development build gives SIGNOFF PASS
-  (run 032: +0.107 / +0.101 ns, 24.163 mW). Hold misses the 10 ps band asked of 1.2 at both levels: the partition
-  by 4 ps (1.1: +0.115 ns) and the top by 9 ps in the flow (+0.064 against +0.083 ns), because the trunks routed
+- Release 1.2 has no release run. Spares and decaps are placed at both levels, the clock trunks carry their rule
+  again at both levels, and both levels of the development build give SIGNOFF PASS with `--record` (partition,
+  run 032: +0.107 / +0.101 ns, 24.163 mW; top, run 033: +0.119 / +0.064 ns, 135.59 mW). Hold misses the 10 ps band asked of 1.2 at both levels: the partition
+  by 4 ps (1.1: +0.115 ns) and the top by 9 ps (+0.064 against +0.083 ns), because the trunks routed
   again with the rule come out heavier between the finished signal wires. Repairing that hold needs a second
   route, which routed the trunks again and cost the partition 0.10 ns of setup, and keeping the 1.1 wires for the
   router to mend held one tile for 11 minutes (runs 032 and 033). The partition's `clk` port net is 166.7 fF
