@@ -832,8 +832,9 @@ ECO resources (release 1.2, in development)
 -------------------------------------------
 
 Release 1.2 adds spare cells and decaps to each level, so that a later logic fix can be made in metal alone. Its
-databases are built by ``make part-eco`` and ``make top-eco`` on the 1.1 databases and are not yet signed off or
-delivered. The figures below are those of the development build (runs 032 and 033).
+databases are built by ``make part-eco`` and ``make top-eco`` on the 1.1 databases, and the development build of
+both signs off (runs 032 and 033), but no release run has made them and they are not delivered. The figures below
+are those of the development build.
 
 .. list-table:: Spare groups
    :header-rows: 1
