@@ -20,6 +20,18 @@ reason = "the spare flops are registers added with their clock, data and scan pi
 figure = "power_mw"
 max = 24.2                         # release 1.1's goal
 
+# Worst setup and hold slack within 10 ps of release 1.1's (0.113913 and
+# 0.115242 ns in its --record sign-off).
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.103913
+max = 0.123913
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.105242
+max = 0.125242
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fld_part.func.sdc"]

@@ -21,6 +21,18 @@ reason = "the spare flops are registers added with their clock, data and scan pi
 figure = "power_mw"
 max = 137.8                        # release 1.1's goal, partitions included
 
+# Worst setup and hold slack within 10 ps of release 1.1's (0.112166 and
+# 0.082974 ns in its --record sign-off).
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.102166
+max = 0.122166
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.072974
+max = 0.092974
+
 [[mode]]
 name = "func"
 sdc = ["constraints/quorn_fld.func.sdc"]

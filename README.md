@@ -93,10 +93,14 @@ unchanged. The partition's goal is met by 0.04 mW.
 Open items:
 
 - Release 1.2 has no release run. Spares and decaps are placed at both levels, the clock trunks carry their rule
-  again at both levels, and both levels of the development build give SIGNOFF PASS with `--record` (partition,
-  run 032: +0.107 / +0.101 ns, 24.163 mW; top, run 033: +0.119 / +0.064 ns, 135.59 mW). Hold misses the 10 ps band asked of 1.2 at both levels: the partition
+  again at both levels, and both levels of the development build gave SIGNOFF PASS with `--record` (partition,
+  run 032: +0.107 / +0.101 ns, 24.163 mW; top, run 033: +0.119 / +0.064 ns, 135.59 mW) before the 10 ps band
+  was written into the configurations. Hold misses the band asked of 1.2 at both levels: the partition
   by 4 ps (1.1: +0.115 ns) and the top by 9 ps (+0.064 against +0.083 ns), because the trunks routed
-  again with the rule come out heavier between the finished signal wires. Repairing that hold needs a second
+  again with the rule come out heavier between the finished signal wires. Both 1.2 configurations now carry
+  the band as goals on setup and hold slack, and the two hold goals stand on the pending list (signoff/pending)
+  with their figures and cause, together with the top's `levels` check, which an open partition leaves open.
+  A 1.2 sign-off is therefore SIGNOFF OPEN at best, and its release bars fail. Repairing that hold needs a second
   route, which routed the trunks again and cost the partition 0.10 ns of setup, and keeping the 1.1 wires for the
   router to mend held one tile for 11 minutes (runs 032 and 033). The partition's `clk` port net is 166.7 fF
   (1.0: 157, 1.1: 190). The own checks that need both signed-off levels (flat timing, cross-level clocks), the
