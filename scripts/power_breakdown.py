@@ -12,7 +12,11 @@ CLOCK_PREFIXES = ("clkbuf_", "clkload", "clkfan", "delaybuf_", "clock_port_buf",
 
 
 def group(name, cell):
-    if re.match(r"sg13g2_(fill|decap|antenna)", cell):
+    if name.startswith("spare_"):
+        return "spare cells and their ties"
+    if cell.startswith("sg13g2_decap"):
+        return "decaps"
+    if re.match(r"sg13g2_(fill|antenna)", cell):
         return "fill and antenna diodes"
     if cell.startswith("RM_IHPSG13"):
         return "SRAM macros"

@@ -159,7 +159,9 @@ def main():
                               f"(diff {prefix}.handoff.sdc {signed}/effective.sdc)")
 
                 # SIGN-OFF REPLAY
-                status = run(["openroad", "-threads", str(args.threads), "-no_init", "-no_splash", "-exit", "scripts/handoff/sdc_signoff.tcl"],
+                # One thread, as sign-off's own session ran: with more, OpenSTA
+                # picked another of two launch paths 11 fs apart on the 1.2 top.
+                status = run(["openroad", "-threads", "1", "-no_init", "-no_splash", "-exit", "scripts/handoff/sdc_signoff.tcl"],
                              {"LIBERTY": " ".join(signed_liberty), "ODB": signed_odb, "SPEF": signed_spef,
                               "EFFECTIVE": os.path.join(signed, "effective.sdc"), "PORT_GROUPS": prefix + ".handoff.groups.tsv",
                               "OUT": prefix + ".signoff"}, prefix + ".signoff.log")
