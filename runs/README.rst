@@ -469,6 +469,15 @@ with each corner in a session of its own. Cell area leaves out the macros and th
      - 0
      - 0 (router)
      - 509,542
+   * - 034
+     - fld_part
+     - the 10 ps band as goals in the 1.2 configuration, the hold goal pending: SIGNOFF OPEN (development, run 032's database); own checks and the hand-off with spare lists pass
+     - +0.107
+     - 0
+     - +0.179 / +0.101
+     - 0
+     - 0 (sign-off)
+     - 342,259
 
 Records: ``001-first-synthesis.rst``, ``002-test-inputs-at-placement.rst``, ``003-top-port-buffers.rst``,
 ``004-placed-levels.rst``, ``008-outline-at-rtl-freeze.rst``, ``009-partition-congestion.rst``,
@@ -480,7 +489,8 @@ Records: ``001-first-synthesis.rst``, ``002-test-inputs-at-placement.rst``, ``00
 ``024-release-run-of-332cbeb.rst``, ``025-release-run-of-0321506.rst``,
 ``026-release-1.0-run-of-3f385f3.rst``, ``027-power-of-release-1.0-and-trials.rst``,
 ``028-partition-power-recovery.rst``, ``029-top-power-recovery.rst``, ``030-release-1.1-run-of-c67c19e.rst``,
-``031-decap-trial.rst``, ``032-partition-eco-resources.rst`` and ``033-top-eco-resources-trials.rst``.
+``031-decap-trial.rst``, ``032-partition-eco-resources.rst``, ``033-top-eco-resources-trials.rst`` and
+``034-release-1.2-band-goals-checks-and-hand-off.rst``.
 Records 005, 006 and
 007 cover the scan and unknown-output checks, the flat timing and TopMetal2 checks, and the channel-table size. The
 placed levels are in ``fld_part-place.png`` and ``quorn_fld-place.png``, with cells in blue, macros in grey, and the
