@@ -832,9 +832,12 @@ ECO resources (release 1.2, in development)
 -------------------------------------------
 
 Release 1.2 adds spare cells and decaps to each level, so that a later logic fix can be made in metal alone. Its
-databases are built by ``make part-eco`` and ``make top-eco`` on the 1.1 databases, and the development build of
-both signs off (runs 032 and 033), but no release run has made them and they are not delivered. The figures below
-are those of the development build.
+databases are built by ``make part-eco`` and ``make top-eco`` on the 1.1 databases. The development build of both
+gave SIGNOFF PASS (runs 032 and 033) before the 1.2 configurations took the 10 ps band on worst setup and hold
+slack against 1.1 as goals. Hold misses that band at both levels (partition +0.101 ns, top +0.064 ns at fast), so
+the hold goals stand on the pending list and a 1.2 sign-off is SIGNOFF OPEN (run 034). The 1.2 hand-off with the
+spare lists was collected from the development build and passed its checks (run 034), but no release run has made
+1.2 and its views are not delivered. The figures below are those of the development build.
 
 .. list-table:: Spare groups
    :header-rows: 1

@@ -432,6 +432,58 @@ puts [format "spares: %d groups, %d cells, %.2f%% of %d standard cells, farthest
 if {$farthest > $spare_reach} { utl::error FLW 124 [format "%s lies %.1f um from the nearest spare group" $farthest_cell $farthest] }
 if {$share < 1.0 || $share > 3.0} { utl::error FLW 125 [format "spares are %.2f%% of the standard cells" $share] }
 
+# HOLD CELLS
+# The trunks come out heavier when they are routed again with their rule, and
+# a few hold paths at fast lose up to 19 ps against 1.1. A first pass of this
+# stage lists each endpoint whose hold fell below the 1.1 database's worst
+# (hold_endpoints.tsv). The second pass reads that list (HOLD_FROM) and puts a
+# delay cell in front of each endpoint before the one detailed route, because
+# a repair after routing needs a second route, which moved the trunks again
+# and cost 0.10 ns of setup.
+set hold_cells {}
+if {[info exists ::env(HOLD_FROM)]} {
+  set file [open $::env(HOLD_FROM)]
+  set endpoints {}
+  foreach line [split [read $file] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lappend endpoints [lindex [split $line \t] 0]
+  }
+  close $file
+  # The resizer refuses to edit after the spares' database edits (EST-0104)
+  # until the parasitics are estimated and the start's SPEF read again.
+  estimate_parasitics -placement
+  read_corner_spefs $start $corners
+  foreach name $endpoints {
+    set pin [get_pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [$iterm getBBox]
+    set k [llength $hold_cells]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+      -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+      -buffer_name eco_hold_$k -net_name eco_hold_net_$k
+    set cell NULL
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} { set cell [$other getInst] }
+    }
+    if {$cell eq "NULL" || [[$cell getMaster] getName] ne "sg13g2_dlygate4sd1_1"} {
+      utl::error FLW 133 "no delay cell drives $name after insert_buffer"
+    }
+    lappend hold_cells $cell
+  }
+  foreach inst $spares { $inst setPlacementStatus LOCKED }
+  detailed_placement
+  foreach inst $spares { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+  foreach inst $hold_cells name $endpoints {
+    lassign [center $inst] cx cy
+    set box [[sta::sta_to_db_pin [get_pins $name]] getBBox]
+    set ex [expr {([$box xMin] + [$box xMax]) / 2}]
+    set ey [expr {([$box yMin] + [$box yMax]) / 2}]
+    puts [format "hold cells: %s before %s, %.1f um away" [$inst getName] $name [expr {(abs($cx - $ex) + abs($cy - $ey)) / $dbu}]]
+  }
+  puts "hold cells: [llength $hold_cells] from $::env(HOLD_FROM)"
+}
+
 # DECOUPLING CAPACITANCE
 # Every gap of four sites or more takes decaps, the larger first, and the
 # filler that fills the rest of each gap in the same pass is taken out again,
@@ -461,9 +513,6 @@ global_route -end_incremental -congestion_report_file $build/reports/congestion_
 source $flow/routing.tcl
 lassign [route_with_antennas $build/reports/eco_drc.rpt $build/reports/eco_antennas.txt] violations antennas rounds
 
-# HOLD
-# Hold is not repaired here. Repair and the second route that its cells need
-# routed the trunks again, and moved the worst setup from +0.107 to +0.005 ns.
 set unrouted [llength [lmap net $trunk_nets { expr {[$net getWire] eq "NULL" ? $net : [continue]} }]]
 
 # CONSTRAINT CHECK
@@ -533,6 +582,28 @@ foreach corner $corners {
     [mean_clock_arrival $eco_clock $corner] [dict get $start_arrival $corner]]
 }
 puts [format "eco: clock port net %s %.1f fF, %.1f fF at the start" $clock_port_net $end_port_load $start_port_load]
+
+# Endpoints whose hold fell below the start's worst, with their setup slack.
+# Those with less than 1 ns of setup are left off the list.
+set hold_list [open $build/hold_endpoints.tsv w]
+puts $hold_list "# endpoint\thold_ns\tsetup_ns, below [format %.4f $start_hold] ns of hold at the start"
+# The paths are read first, because a later timing query invalidates them.
+set ends [lmap path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $start_hold] {
+  list [get_property $path endpoint] [get_property $path slack]
+}]
+set listed 0
+foreach end $ends {
+  lassign $end pin hold
+  set setup [get_property $pin slack_max]
+  if {$setup eq "" || $setup < 1.0} {
+    puts [format "eco: hold %.4f ns at %s, setup %s ns, not listed" $hold [get_full_name $pin] $setup]
+    continue
+  }
+  puts $hold_list [format "%s\t%.4f\t%.4f" [get_full_name $pin] $hold $setup]
+  incr listed
+}
+close $hold_list
+puts [format "eco: %d endpoints below %.4f ns of hold listed in hold_endpoints.tsv, %d hold cells placed" $listed $start_hold [llength $hold_cells]]
 set file [open $build/reports/eco.txt w]
 puts $file "spare_groups [expr {[llength $groups] / 2}]"
 puts $file "spare_cells [llength $spares]"
@@ -549,6 +620,8 @@ puts $file [format "clock_port_load_ff %.1f" $end_port_load]
 puts $file "router_violations $violations"
 puts $file "antenna_violations $antennas"
 puts $file "cells_moved $moved"
+puts $file "hold_cells [llength $hold_cells]"
+puts $file "hold_endpoints_below_start $listed"
 close $file
 puts "eco: $violations router violations, $antennas antenna violations after $rounds repair rounds, $unrouted trunk nets unrouted, $moved cells moved"
 

@@ -39,15 +39,30 @@ $(TOP12)/trunk_nets.txt: $(FLOW)/$(TOP)/6_final.odb $(SIG)/scripts/ruled_nets.py
 
 # ECO
 # Each level starts from its 1.1 database and SPEF files. The 1.1 views are
-# prerequisites too, since they write the same SPEF files.
-$(PART12)/6_final.odb: $(PART11)/6_final.odb $(foreach corner,slow fast,$(PART11)/reports/final_$(corner).txt $(PART11)/$(PART)_$(corner).lib) \
-    $(PART12)/trunk_nets.txt $(ECO_SCRIPTS) $(SIG)/constraints/$(PART).func.sdc.sha $(SIG)/flow/$(PART)/config.tcl.sha
-	$(call openroad_in,$(PART),$(PART12),flow/eco_resources.tcl,eco,ECO_FROM=$(PART11)/6_final TRUNK_NETS=$(PART12)/trunk_nets.txt)
+# prerequisites too, since they write the same SPEF files. The stage runs
+# twice: the first pass (LEVEL_1_2/first) lists the endpoints whose hold fell
+# below 1.1's, and the second puts a delay cell before each ahead of its route.
+PART_ECO_DEPS := $(PART11)/6_final.odb $(foreach corner,slow fast,$(PART11)/reports/final_$(corner).txt $(PART11)/$(PART)_$(corner).lib) \
+  $(PART12)/trunk_nets.txt $(ECO_SCRIPTS) $(SIG)/constraints/$(PART).func.sdc.sha $(SIG)/flow/$(PART)/config.tcl.sha
+TOP_ECO_DEPS := $(TOP11)/6_final.odb $(foreach corner,slow fast,$(TOP11)/reports/final_$(corner).txt $(TOP11)/$(TOP)_$(corner).lib) \
+  $(PART12)/$(PART).lef $(foreach corner,slow typ fast,$(PART12)/$(PART)_$(corner).lib) \
+  $(TOP12)/trunk_nets.txt $(ECO_SCRIPTS) $(SIG)/constraints/$(TOP).func.sdc.sha $(SIG)/flow/$(TOP)/config.tcl.sha
 
-$(TOP12)/6_final.odb: $(TOP11)/6_final.odb $(foreach corner,slow fast,$(TOP11)/reports/final_$(corner).txt $(TOP11)/$(TOP)_$(corner).lib) \
-    $(PART12)/$(PART).lef $(foreach corner,slow typ fast,$(PART12)/$(PART)_$(corner).lib) \
-    $(TOP12)/trunk_nets.txt $(ECO_SCRIPTS) $(SIG)/constraints/$(TOP).func.sdc.sha $(SIG)/flow/$(TOP)/config.tcl.sha
-	$(call openroad_in,$(TOP),$(TOP12),flow/eco_resources.tcl,eco,ECO_FROM=$(TOP11)/6_final TRUNK_NETS=$(TOP12)/trunk_nets.txt $(SETTINGS_PART12))
+.PRECIOUS: $(PART12)/first/6_final.odb $(TOP12)/first/6_final.odb
+
+$(PART12)/first/6_final.odb: $(PART_ECO_DEPS)
+	$(call openroad_in,$(PART),$(PART12)/first,flow/eco_resources.tcl,eco,ECO_FROM=$(PART11)/6_final TRUNK_NETS=$(PART12)/trunk_nets.txt)
+
+$(PART12)/6_final.odb: $(PART12)/first/6_final.odb $(PART_ECO_DEPS)
+	$(call openroad_in,$(PART),$(PART12),flow/eco_resources.tcl,eco,ECO_FROM=$(PART11)/6_final TRUNK_NETS=$(PART12)/trunk_nets.txt \
+	  HOLD_FROM=$(PART12)/first/hold_endpoints.tsv)
+
+$(TOP12)/first/6_final.odb: $(TOP_ECO_DEPS)
+	$(call openroad_in,$(TOP),$(TOP12)/first,flow/eco_resources.tcl,eco,ECO_FROM=$(TOP11)/6_final TRUNK_NETS=$(TOP12)/trunk_nets.txt $(SETTINGS_PART12))
+
+$(TOP12)/6_final.odb: $(TOP12)/first/6_final.odb $(TOP_ECO_DEPS)
+	$(call openroad_in,$(TOP),$(TOP12),flow/eco_resources.tcl,eco,ECO_FROM=$(TOP11)/6_final TRUNK_NETS=$(TOP12)/trunk_nets.txt $(SETTINGS_PART12) \
+	  HOLD_FROM=$(TOP12)/first/hold_endpoints.tsv)
 
 # FINAL REPORTS, GDS, VIEWS AND SPARE LISTS
 $(eval $(call recovered_views,$(PART12),$(PART),$(SETTINGS_PART12)))
