@@ -832,12 +832,12 @@ ECO resources (release 1.2, in development)
 -------------------------------------------
 
 Release 1.2 adds spare cells and decaps to each level, so that a later logic fix can be made in metal alone. Its
-databases are built by ``make part-eco`` and ``make top-eco`` on the 1.1 databases. The development build of both
-gave SIGNOFF PASS (runs 032 and 033) before the 1.2 configurations took the 10 ps band on worst setup and hold
-slack against 1.1 as goals. Hold misses that band at both levels (partition +0.101 ns, top +0.064 ns at fast), so
-the hold goals stand on the pending list and a 1.2 sign-off is SIGNOFF OPEN (run 034). The 1.2 hand-off with the
-spare lists was collected from the development build and passed its checks (run 034), but no release run has made
-1.2 and its views are not delivered. The figures below are those of the development build.
+databases are built by ``make part-eco`` and ``make top-eco`` on the 1.1 databases, each in two passes: the first
+lists the endpoints whose hold at fast fell below 1.1's, because the clock trunks routed again with their rule come
+out heavier, and the second places a delay cell before each of them ahead of its one detailed route. The
+development build of both levels gives SIGNOFF PASS with setup and hold inside 10 ps of 1.1 (run 035). The 1.2
+hand-off with the spare lists was collected and checked only on the one-pass databases of runs 032 and 033 (run
+034), and no release run has made 1.2, so its views are not delivered. The figures below are those of the development build.
 
 .. list-table:: Spare groups
    :header-rows: 1
@@ -871,6 +871,9 @@ orientation), which the 1.2 hand-off carries as spares/LEVEL.tsv.
   The scan and floorplan checks hold every ``spare_*`` flop tied off and off the chains.
 - A metal-only change may use Metal1 to Metal5 in the partition and up to TopMetal1 at the top, as the levels
   route. Base layers, cells and places stay, which sign-off's ``base_layers`` frozen item checks.
+- Hold cells: 15 ``sg13g2_dlygate4sd1_1`` in the partition (11 on scan inputs, 4 on memory address inputs) and 8
+  at the top (``u_merger.mem_data``), named ``eco_hold_*`` with a number appended, within 23 um of their pins.
+  They are ordinary cells of the level and no spares.
 - Decaps (``sg13g2_decap_8`` and ``sg13g2_decap_4``) fill every gap of four sites or more: 16,592 and 3,269 in the
   partition (89.4% of its free row area), 135,342 and 4,540 in the top (91.8%). Plain filler takes the rest. The trial of run 031 found no DRC marker
   with decaps beside any cell of either level.

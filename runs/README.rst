@@ -478,6 +478,33 @@ with each corner in a session of its own. Cell area leaves out the macros and th
      - 0
      - 0 (sign-off)
      - 342,259
+   * - 035
+     - fld_part
+     - two-pass ECO stage, 15 delay cells before the route: SIGNOFF PASS (development, no --record), band met
+     - +0.107
+     - 0
+     - +0.179 / +0.114
+     - 0
+     - 0 (sign-off)
+     - 342,480
+   * - 035
+     - quorn_fld
+     - two-pass ECO stage on that partition, 8 delay cells: SIGNOFF PASS (development, no --record), band met, 135.61 mW
+     - +0.119
+     - 0
+     - +0.239 / +0.083
+     - 0
+     - 0 (sign-off)
+     - 509,660
+   * - 036
+     - both
+     - make release-1-2 of c865621 from an empty folder, no stop: 1.0, 1.1 and 1.2 databases byte for byte, both 1.2 sign-offs OPEN on hold, own checks pass, make stopped before the release bars and hand-off
+     - +0.107 / +0.119
+     - 0
+     - +0.101 / +0.064 (fast)
+     - 0
+     - 0 (sign-off)
+     -
 
 Records: ``001-first-synthesis.rst``, ``002-test-inputs-at-placement.rst``, ``003-top-port-buffers.rst``,
 ``004-placed-levels.rst``, ``008-outline-at-rtl-freeze.rst``, ``009-partition-congestion.rst``,
@@ -489,8 +516,9 @@ Records: ``001-first-synthesis.rst``, ``002-test-inputs-at-placement.rst``, ``00
 ``024-release-run-of-332cbeb.rst``, ``025-release-run-of-0321506.rst``,
 ``026-release-1.0-run-of-3f385f3.rst``, ``027-power-of-release-1.0-and-trials.rst``,
 ``028-partition-power-recovery.rst``, ``029-top-power-recovery.rst``, ``030-release-1.1-run-of-c67c19e.rst``,
-``031-decap-trial.rst``, ``032-partition-eco-resources.rst``, ``033-top-eco-resources-trials.rst`` and
-``034-release-1.2-band-goals-checks-and-hand-off.rst``.
+``031-decap-trial.rst``, ``032-partition-eco-resources.rst``, ``033-top-eco-resources-trials.rst``,
+``034-release-1.2-band-goals-checks-and-hand-off.rst``, ``035-hold-cells-ahead-of-the-eco-route.rst`` and
+``036-release-1.2-run-of-c865621.rst``.
 Records 005, 006 and
 007 cover the scan and unknown-output checks, the flat timing and TopMetal2 checks, and the channel-table size. The
 placed levels are in ``fld_part-place.png`` and ``quorn_fld-place.png``, with cells in blue, macros in grey, and the

@@ -14,10 +14,15 @@ spectrometer's 288-bit bus through two register stages.
 **Release 1.2 is in development and not released.** It adds ECO resources to each level's signed-off 1.1
 database as a scripted stage (flow/eco_resources.tcl, `make part-eco` and `make top-eco`, configurations
 signoff/fld_part_1_2.toml and signoff/quorn_fld_1_2.toml): spare gate and flop groups on a regular grid with their
-tie cells, decaps in every gap of four sites or more, and the clock trunks' spacing rule restored and routed. The
-decap trial of run 031 found no M1.b marker with decaps in every gap of either 1.1 level, so the statement that
-kept them out of 1.0 and 1.1 is not reproduced. The open items of 1.2 are listed under Open items below. Releases
-1.1 and 1.0 stand as described next, and `make release` still runs release 1.1.
+tie cells, decaps in every gap of four sites or more, the clock trunks' spacing rule restored and routed, and delay
+cells placed ahead of the one detailed route where the heavier trunks took hold below 1.1's. The decap trial of run
+031 found no M1.b marker with decaps in every gap of either 1.1 level, so the statement that kept them out of 1.0
+and 1.1 is not reproduced. At this commit the development build gives SIGNOFF PASS at both 1.2 levels with every
+setup and hold slack inside 10 ps of 1.1 (run 035: partition +0.107 / +0.114 ns, 24.169 mW; top +0.119 / +0.083 ns,
+135.61 mW). The release run 036, of the earlier candidate c865621 without the delay cells, built releases 1.0 and 1.1
+again byte for byte from an empty folder without a stop, but its 1.2 sign-offs were open on hold and make stopped
+before the release bars and the hand-off. The open items of 1.2 are listed under Open items below. Releases 1.1 and
+1.0 stand as described next, and `make release` still runs release 1.1.
 
 **Release 1.1 is commit c67c19e**, signed off at both levels. Run 030, `make -j3 release` from a clean checkout
 into an empty build folder, built release 1.0's databases again byte for byte, ran the power recovery stage on each
@@ -92,19 +97,14 @@ unchanged. The partition's goal is met by 0.04 mW.
 
 Open items:
 
-- Release 1.2 has no release run. Spares and decaps are placed at both levels, the clock trunks carry their rule
-  again at both levels, and both levels of the development build gave SIGNOFF PASS with `--record` (partition,
-  run 032: +0.107 / +0.101 ns, 24.163 mW; top, run 033: +0.119 / +0.064 ns, 135.59 mW) before the 10 ps band
-  was written into the configurations. Hold misses the band asked of 1.2 at both levels: the partition
-  by 4 ps (1.1: +0.115 ns) and the top by 9 ps (+0.064 against +0.083 ns), because the trunks routed
-  again with the rule come out heavier between the finished signal wires. Both 1.2 configurations now carry
-  the band as goals on setup and hold slack, and the two hold goals stand on the pending list (signoff/pending)
-  with their figures and cause, together with the top's `levels` check, which an open partition leaves open.
-  A 1.2 sign-off is therefore SIGNOFF OPEN at best, and its release bars fail. Repairing that hold needs a second
-  route, which routed the trunks again and cost the partition 0.10 ns of setup, and keeping the 1.1 wires for the
-  router to mend held one tile for 11 minutes (runs 032 and 033). The partition's `clk` port net is 166.7 fF
-  (1.0: 157, 1.1: 190). The own checks that need both signed-off levels (flat timing, cross-level clocks), the
-  hand-off with the spare lists and the release run are still to be made.
+- Release 1.2 has no release run of the current stage. Run 036 (commit c865621) went through from an empty folder
+  without a stop and rebuilt every 1.0, 1.1 and 1.2 database byte for byte, but its 1.2 sign-offs were SIGNOFF OPEN
+  on the hold goals of that candidate (partition +0.101 ns, top +0.064 ns), and because the make rules count only
+  SIGNOFF PASS as a passed step, the summary stopped make before the release bars and the hand-off. A missed goal
+  should not stop the rest of a release run; the rules are not yet changed. The two-pass stage with delay cells
+  (run 035) meets the band in the development build, but its own checks, hand-off and `--record` / `--release`
+  sign-offs have not run. The own checks and the hand-off with spare lists passed on the one-pass databases (run 034).
+  The partition's `clk` port net is 166.7 fF (1.0: 157, 1.1: 190), and the partition's power goal is met by 0.031 mW.
 - Mutants: the full-counter test (`make check-counter-full`) is a bench of its own, so sign-off's mutant check
   still counts that mutant as a survivor (the bars pass).
 - The flow's extraction is OpenROAD's with the kit's nominal rules, scaled as `signoff` scales it; no other
@@ -112,9 +112,10 @@ Open items:
 - Density was not checked (sign-off's DRC notes it). The GDS has filler cells but no metal or active fill, which
   is left to the chip.
 - No chip-level run has used the hand-off views (integration notes, section Not checked).
-- Release 1.1's run 030 was resumed once in its build folder after the make rules' fault, so no release run of
-  commit c67c19e has gone through from an empty build folder without a stop, and the partition's `--record`
-  sign-off in it did not compare the lock.
+- Release 1.1's run 030 was resumed once in its build folder after the make rules' fault, and the partition's
+  `--record` sign-off in it did not compare the lock. Run 036 (commit c865621) built the same 1.0 and 1.1 databases
+  again from an empty folder without a stop, with the lock compared by every sign-off; it did not run the 1.1
+  sign-offs or the 1.1 hand-off.
 - Release 1.1: the partition's power goal is met by only 0.04 mW. Data cells and the top's long-net repeaters were
   not sized down (`repair_timing -recover_power` crashed on the 1.0 partition, run 027). The delay chains are tuned
   at slow only, so they end up to 0.057 ns early at fast, which the recovery's hold repair takes back. The
