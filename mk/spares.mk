@@ -13,7 +13,8 @@
 ##                            the checks of make signoff and the trunk rule check on the 1.2 levels
 ## release-1-2                release 1.2: make signoff-1-2, sign-off's release bars on both 1.2 configurations, the
 ##                            hand-off of the 1.2 levels with its spare lists and checks, and the sky130 reference with
-##                            its bench runs and the port table. Run it as make -j3 release-1-2.
+##                            its bench runs and the port table; a failed step is recorded and the rest goes on,
+##                            and the summary at the end fails. Run it as make -j3 release-1-2.
 
 # RELEASE 1.2
 # Each level's 1.2 folder holds the ECO stage (8_eco.odb) and its filled
@@ -119,14 +120,19 @@ SETTINGS12 := SIGNOFF_LOG=$(CHECKS12)/signoff CHECKS=$(CHECKS12) LAYOUT_CHECKS=$
 SIGNOFF12_STEPS := signoff-$(PART)_1_2 signoff-$(TOP)_1_2 check-scan check-x check-collision check-flat-sta \
   check-clock-levels check-tm2 check-floorplan-part check-floorplan-top check-trunk-rule
 
-.PHONY: signoff-1-2 signoff-1-2-part signoff-1-2-levels signoff-1-2-checks
+# Each step writes its status and never stops make; only a summary fails.
+# signoff-1-2 ends in the summary of its steps; release-1-2 builds on the
+# steps alone (signoff-1-2-steps), so that a failed sign-off or check is
+# recorded and the release bars, hand-off and reference still run, and its
+# own summary, which names every step, fails at the end.
+.PHONY: signoff-1-2 signoff-1-2-part signoff-1-2-levels signoff-1-2-steps signoff-1-2-check-steps signoff-1-2-checks
 signoff-1-2-part: part-eco-views
 	@$(MAKE) --no-print-directory signoff-1-1-level LEVEL11=$(PART)_1_2 $(SETTINGS12)
 
 signoff-1-2-levels: signoff-1-2-part top-eco-views
 	@$(MAKE) --no-print-directory signoff-1-1-level LEVEL11=$(TOP)_1_2 $(SETTINGS12)
 
-signoff-1-2-checks:
+signoff-1-2-check-steps:
 	$(call step,check-scan,$(MAKE) --no-print-directory check-scan $(SETTINGS12))
 	$(call step,check-x,$(MAKE) --no-print-directory check-x $(SETTINGS12))
 	$(call step,check-collision,$(MAKE) --no-print-directory check-collision $(SETTINGS12))
@@ -136,10 +142,19 @@ signoff-1-2-checks:
 	$(call step,check-floorplan-part,$(MAKE) --no-print-directory check-floorplan-part $(SETTINGS12))
 	$(call step,check-floorplan-top,$(MAKE) --no-print-directory check-floorplan-top $(SETTINGS12))
 	$(call step,check-trunk-rule,$(MAKE) --no-print-directory check-trunk-rule)
+
+signoff-1-2-checks: signoff-1-2-check-steps
 	$(call summary,$(SIGNOFF12_STEPS),summary.txt)
 
-signoff-1-2: signoff-1-2-levels
-	@$(MAKE) --no-print-directory signoff-1-2-checks $(SETTINGS12)
+signoff-1-2-steps: signoff-1-2-levels
+	@$(MAKE) --no-print-directory signoff-1-2-check-steps $(SETTINGS12)
+
+signoff-1-2: signoff-1-2-steps
+	@$(MAKE) --no-print-directory signoff-1-2-summary $(SETTINGS12)
+
+.PHONY: signoff-1-2-summary
+signoff-1-2-summary:
+	$(call summary,$(SIGNOFF12_STEPS),summary.txt)
 
 # RELEASE 1.2
 RELEASE12_DIR := build/release_1_2
@@ -149,7 +164,7 @@ RELEASE12_STEPS := reference reference-sim release-$(PART)_1_2 release-$(TOP)_1_
 
 .PHONY: release-1-2 release-1-2-levels release-1-2-part release-1-2-top release-1-2-views release-1-2-reference \
   release-1-2-handoff release-1-2-summary
-release-1-2-part release-1-2-top: signoff-1-2
+release-1-2-part release-1-2-top: signoff-1-2-steps
 release-1-2-part:
 	@$(MAKE) --no-print-directory release-1-1-level LEVEL11=$(PART)_1_2 $(SETTINGS12) RELEASE_DIR=$(RELEASE12_DIR)
 
@@ -161,7 +176,7 @@ release-1-2-levels: release-1-2-part release-1-2-top
 release-1-2-reference:
 	@$(MAKE) --no-print-directory release-reference $(SETTINGS12)
 
-release-1-2-views: signoff-1-2 release-1-2-reference
+release-1-2-views: signoff-1-2-steps release-1-2-reference
 	@$(MAKE) --no-print-directory release-1-2-handoff $(SETTINGS12)
 
 release-1-2-handoff:
