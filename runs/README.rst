@@ -505,6 +505,15 @@ with each corner in a session of its own. Cell area leaves out the macros and th
      - 0
      - 0 (sign-off)
      -
+   * - 037
+     - both
+     - own checks and hand-off with spare lists on run 035's two-pass databases (development): all pass; pictures drawn again
+     - +0.107 / +0.119
+     - 0
+     - +0.114 / +0.083 (fast)
+     - 0
+     - 0 (sign-off)
+     -
 
 Records: ``001-first-synthesis.rst``, ``002-test-inputs-at-placement.rst``, ``003-top-port-buffers.rst``,
 ``004-placed-levels.rst``, ``008-outline-at-rtl-freeze.rst``, ``009-partition-congestion.rst``,
@@ -517,8 +526,8 @@ Records: ``001-first-synthesis.rst``, ``002-test-inputs-at-placement.rst``, ``00
 ``026-release-1.0-run-of-3f385f3.rst``, ``027-power-of-release-1.0-and-trials.rst``,
 ``028-partition-power-recovery.rst``, ``029-top-power-recovery.rst``, ``030-release-1.1-run-of-c67c19e.rst``,
 ``031-decap-trial.rst``, ``032-partition-eco-resources.rst``, ``033-top-eco-resources-trials.rst``,
-``034-release-1.2-band-goals-checks-and-hand-off.rst``, ``035-hold-cells-ahead-of-the-eco-route.rst`` and
-``036-release-1.2-run-of-c865621.rst``.
+``034-release-1.2-band-goals-checks-and-hand-off.rst``, ``035-hold-cells-ahead-of-the-eco-route.rst``,
+``036-release-1.2-run-of-c865621.rst`` and ``037-release-1.2-checks-and-hand-off-of-the-two-pass-levels.rst``.
 Records 005, 006 and
 007 cover the scan and unknown-output checks, the flat timing and TopMetal2 checks, and the channel-table size. The
 placed levels are in ``fld_part-place.png`` and ``quorn_fld-place.png``, with cells in blue, macros in grey, and the
@@ -531,5 +540,5 @@ small pictures (``quorn_fld-route-small.png``, ``fld_part-route-small.png``, dra
 800 pixels wide) are of run 026, the partition's drawn from run 025's database, which run 026 built again byte for
 byte. ``quorn_fld-1.1-route-small.png`` and ``fld_part-1.1-route-small.png`` are release 1.1's levels, drawn the same
 way from the development build of runs 028 and 029, whose databases run 030 built again byte for byte. ``fld_part-1.2-spares-decaps.png``, ``fld_part-1.2-spare-group.png``, ``quorn_fld-1.2-spares-decaps.png`` and
-``quorn_fld-1.2-spare-group.png`` are the levels of runs 032 and 033, drawn by scripts/eco_image.py with the spare
+``quorn_fld-1.2-spare-group.png`` are the two-pass levels of run 035, drawn in run 037 by scripts/eco_image.py with the spare
 groups framed in red and the decaps in green. The others are of run 014.

@@ -97,14 +97,14 @@ unchanged. The partition's goal is met by 0.04 mW.
 
 Open items:
 
-- Release 1.2 has no release run of the current stage. Run 036 (commit c865621) went through from an empty folder
-  without a stop and rebuilt every 1.0, 1.1 and 1.2 database byte for byte, but its 1.2 sign-offs were SIGNOFF OPEN
-  on the hold goals of that candidate (partition +0.101 ns, top +0.064 ns), and because the make rules count only
-  SIGNOFF PASS as a passed step, the summary stopped make before the release bars and the hand-off. A missed goal
-  should not stop the rest of a release run; the rules are not yet changed. The two-pass stage with delay cells
-  (run 035) meets the band in the development build, but its own checks, hand-off and `--record` / `--release`
-  sign-offs have not run. The own checks and the hand-off with spare lists passed on the one-pass databases (run 034).
-  The partition's `clk` port net is 166.7 fF (1.0: 157, 1.1: 190), and the partition's power goal is met by 0.031 mW.
+- Release 1.2 has no release run of the current stage yet. Run 036 (commit c865621) went through from an empty
+  folder without a stop and rebuilt every 1.0, 1.1 and 1.2 database byte for byte, but its 1.2 sign-offs were
+  SIGNOFF OPEN on the hold goals of that candidate (partition +0.101 ns, top +0.064 ns), and the summary of the
+  sign-off target stopped make before the release bars and the hand-off. Since commit dfb0b24 a failed step is
+  recorded and the rest of the release runs, and only the summary at the end fails. On the two-pass databases of
+  run 035 every own check and the hand-off with spare lists and its checks pass in the development build (run 037);
+  their `--record` and `--release` sign-offs have not run. The partition's `clk` port net is 166.7 fF (1.0: 157,
+  1.1: 190), and the partition's power goal is met by 0.031 mW.
 - Mutants: the full-counter test (`make check-counter-full`) is a bench of its own, so sign-off's mutant check
   still counts that mutant as a survivor (the bars pass).
 - The flow's extraction is OpenROAD's with the kit's nominal rules, scaled as `signoff` scales it; no other
