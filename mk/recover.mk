@@ -3,10 +3,10 @@
 ## part-recover-views, top-recover-views   GDS, final timing reports, LEF and timing views of a recovered level
 ## recover-layout             both recovered levels with their views
 ## part-recover-image, top-recover-image   picture of a recovered level (build/flow/LEVEL_1_1/6_final.png)
-## release                    release 1.1: make signoff-1-1, then sign-off's release bars on both 1.1 configurations
+## release-1-1                release 1.1: make signoff-1-1, then sign-off's release bars on both 1.1 configurations
 ##                            side by side, the hand-off of the recovered levels with its checks and clock latency,
 ##                            and the sky130 reference with its bench runs and the port table. Run it as
-##                            make -j3 release. Fails unless every step passes.
+##                            make -j3 release-1-1. Fails unless every step passes.
 ## signoff-1-1                release 1.1: both recovered levels from the signed-off databases, `signoff run --record`
 ##                            on each 1.1 configuration, then the checks of make signoff on the recovered levels
 
@@ -136,7 +136,7 @@ RELEASE11_STEPS := reference reference-sim release-$(PART)_1_1 release-$(TOP)_1_
 
 # The two release sign-offs run side by side under -j3, since the top's
 # takes the partition's --record run as its proof.
-.PHONY: release release-1-1 release-1-1-levels release-1-1-part release-1-1-top release-1-1-level release-1-1-views
+.PHONY: release-1-1 release-1-1-levels release-1-1-part release-1-1-top release-1-1-level release-1-1-views
 release-1-1-part release-1-1-top: signoff-1-1
 release-1-1-part:
 	@$(MAKE) --no-print-directory release-1-1-level LEVEL11=$(PART)_1_1 $(SETTINGS11) RELEASE_DIR=$(RELEASE11_DIR)
@@ -172,7 +172,6 @@ release-1-1: release-1-1-levels release-1-1-views
 release-1-1-summary:
 	$(call summary,$(SIGNOFF11_STEPS) $(RELEASE11_STEPS),release.txt)
 
-release: release-1-1
 
 # PICTURES
 $(PART11)/6_final.png: $(PART11)/6_final.odb $(SIG)/scripts/layout_image.py.sha

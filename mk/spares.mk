@@ -11,7 +11,7 @@
 ## check-trunk-rule-demo      the same check against the 1.1 partition, which has no ruled net and must fail
 ## signoff-1-2                release 1.2: both 1.2 levels, `signoff run --record` on each 1.2 configuration, then
 ##                            the checks of make signoff and the trunk rule check on the 1.2 levels
-## release-1-2                release 1.2: make signoff-1-2, sign-off's release bars on both 1.2 configurations, the
+## release, release-1-2       release 1.2: make signoff-1-2, sign-off's release bars on both 1.2 configurations, the
 ##                            hand-off of the 1.2 levels with its spare lists and checks, and the sky130 reference with
 ##                            its bench runs and the port table; a failed step is recorded and the rest goes on,
 ##                            and the summary at the end fails. Run it as make -j3 release-1-2.
@@ -191,6 +191,9 @@ release-1-2: release-1-2-levels release-1-2-views
 
 release-1-2-summary:
 	$(call summary,$(SIGNOFF12_STEPS) $(RELEASE12_STEPS),release.txt)
+
+.PHONY: release
+release: release-1-2
 
 # PICTURES
 # The whole level with its spare groups and decaps marked, and a close view
