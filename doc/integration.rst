@@ -4,11 +4,20 @@ Quorn-FLD integration notes
 Quorn-FLD is delivered as one hardened block for IHP SG13G2, ``quorn_fld``, 3,300.96 x 2,475.9 um, with the four
 partitions (``fld_part``) and 18 SRAM macros inside it. The chip instantiates the top alone. The partition's views
 are delivered too, because the top's netlist and GDS refer to them. Ports, registers and frames are in the interface
-specification. The views are those of release 1.1, and every figure below comes from its run, run 030
-(``make -j3 release`` from a clean checkout of commit c67c19e, resumed once in its build folder after a fault of
-the make rules, both 1.1 configurations SIGNOFF PASS, every step passed) unless it names another run.
+specification. The views are those of release 1.2, made by run 038 (``make -j3 release-1-2`` from a clean checkout
+of commit dfb0b24 into an empty build folder, without a stop, both 1.2 configurations SIGNOFF PASS with
+``--record`` and ``--release``, every step passed). Release 1.2 keeps every port, pin, outline, budget and LEF file
+of release 1.1, so the sections below that give 1.1's figures (run 030, commit c67c19e) say so; the 1.2 figures of
+the hand-off's checks and clocks are given beside them.
 
-Release 1.1 replaces release 1.0 (commit 3f385f3, run 026) in place. It is an ECO on 1.0's signed-off databases
+Release 1.2 replaces release 1.1 in place. It is an ECO on 1.1's signed-off databases that adds spare cells with
+their tie cells, decaps and 23 hold delay cells, and routes the clock trunks again with their spacing rule (section
+ECO resources). Function, ports, pins, outline and register names stay, and no 1.1 cell moved. The block with its
+partitions takes 135.6 mW on the workload at typical (1.1: 135.5 mW). The mean clock arrivals at the registers are
+within 0.071 ns of release 1.0's at every corner (partition 1.550 / 1.001 / 0.691 ns, top 3.067 / 1.957 / 1.354 ns at
+slow / typ / fast, from the 1.2 hand-off's latency table).
+
+Release 1.1 (commit c67c19e, run 030) replaced release 1.0 (commit 3f385f3, run 026) in place. It is an ECO on 1.0's signed-off databases
 that changes only the sizes and number of buffers, mostly in the clock trees, and keeps the outline, pins, ports,
 port budgets, function and register names, so that the LEF of each level is 1.0's file. The block with its
 partitions takes 135.5 mW on the workload at typical instead of 153.1 mW. The mean clock arrivals moved by at most
@@ -32,7 +41,7 @@ behind. The database stage and each level's sign-off configuration are make vari
 build/signoff/).
 
 Release 1.1's hand-off is made the same way from the recovered levels (build/flow/LEVEL_1_1 and their sign-off
-under build/signoff/LEVEL_1_1) into build/handoff_1_1 by ``make release-1-1-handoff``, which ``make release`` runs
+under build/signoff/LEVEL_1_1) into build/handoff_1_1 by ``make release-1-1-handoff``, which ``make release-1-1`` runs
 after both 1.1 sign-offs. It times the views and reports the clock latency as below.
 
 .. list-table:: Hand-off of release 1.1, run 030 (sha256 abbreviated; build/handoff_1_1/manifest.tsv has it whole)
@@ -100,6 +109,86 @@ the timing check and 48 s for the clock latency, while both release sign-offs ra
 is release 1.0's file, so outlines, pins and obstructions did not change. Against the development build of runs 028
 and 029, which started from the same databases, the netlists and Liberty views are the same files, the SPEF files
 differ only in their date lines and the GDS files only in their date records.
+
+Release 1.2's hand-off is made the same way from the 1.2 levels (build/flow/LEVEL_1_2 and their sign-off under
+build/signoff/LEVEL_1_2) into build/handoff_1_2 by ``make release-1-2-handoff``, which ``make release`` (release
+1.2) runs after both 1.2 sign-offs, and it adds each level's spare list.
+
+.. list-table:: Hand-off of release 1.2, run 038 (sha256 abbreviated; build/handoff_1_2/manifest.tsv has it whole)
+   :header-rows: 1
+   :widths: 26 38 14 22
+
+   * - file
+     - view
+     - sha256
+     - made by
+   * - gds/quorn_fld.gds
+     - GDS of the top, the partitions' GDS and the kit's cells and macros merged in
+     - 63bc0dc448f1
+     - run 038, dfb0b24
+   * - lef/quorn_fld.lef
+     - LEF abstract of the top
+     - bb329ae98887
+     - run 038, dfb0b24 (the same file as releases 1.0 and 1.1)
+   * - netlist/quorn_fld.v
+     - final netlist of the top, no filler, spare and hold cells included
+     - 47b52a20466f
+     - run 038, dfb0b24
+   * - lib/quorn_fld_slow.lib, _typ, _fast
+     - Liberty timing model of the top at slow, typ and fast
+     - 6609ad9a660d, 21e58b3ac7a5, 17f2b04731f8
+     - run 038, dfb0b24
+   * - spef/quorn_fld_slow.spef, _typ, _fast
+     - parasitics of the top, scaled as sign-off scales them
+     - e26a2c52700e, 7b6f0ae00247, 2855f187ad93
+     - run 038, dfb0b24
+   * - spares/quorn_fld.tsv
+     - spare cells of the top: instance, master, origin in um and orientation
+     - a798780a1e8a
+     - run 038, dfb0b24
+   * - sdc/quorn_fld.func.slow.sdc, .typ, .fast, and the same for shift
+     - constraints of the top, one file per mode and corner
+     - in manifest.tsv
+     - run 038, dfb0b24, from release 1.0's constraints
+   * - gds/fld_part.gds
+     - GDS of the partition
+     - 980c43be6f72
+     - run 038, dfb0b24
+   * - lef/fld_part.lef
+     - LEF abstract of the partition
+     - 5892570aaed7
+     - run 038, dfb0b24 (the same file as releases 1.0 and 1.1)
+   * - netlist/fld_part.v
+     - final netlist of the partition, no filler, spare and hold cells included
+     - 34811273b47d
+     - run 038, dfb0b24
+   * - lib/fld_part_slow.lib, _typ, _fast
+     - Liberty timing model of the partition at slow, typ and fast
+     - f27cd481e616, 2623ca2953d2, 9d358faacf0b
+     - run 038, dfb0b24
+   * - spef/fld_part_slow.spef, _typ, _fast
+     - parasitics of the partition, scaled as sign-off scales them
+     - 5cd677a35bbf, cd9f503df9c5, 940501b2c4b9
+     - run 038, dfb0b24
+   * - spares/fld_part.tsv
+     - spare cells of the partition: instance, master, origin in um and orientation
+     - a9976912e17b
+     - run 038, dfb0b24
+   * - sdc/fld_part.func.slow.sdc, .typ, .fast, and the same for shift
+     - constraints of the partition, one file per mode and corner
+     - in manifest.tsv
+     - run 038, dfb0b24, from release 1.0's constraints
+
+
+Both 1.2 sign-offs end in SIGNOFF PASS (build/handoff_1_2/signoff.tsv, sign-off 1.6d; database sha256 85ef845e7fa6
+for the partition and 68db6b4c321b for the top). In run 038 ``make release-1-2-handoff`` took 624 s for the
+hand-off, 97 s for the timing check and 44 s for the clock latency. Its SDCs agree with sign-off in all 162
+port-group figures (largest difference 0.003 ps), and its timing models agree with the routed levels within
+0.039 / 0.028 / 0.019 ns (partition, slow / typ / fast) and 0.023 / 0.018 / 0.016 ns (top). The netlists, Liberty
+views and spare lists are the same files as the development build's of run 037; the GDS and SPEF files carry their
+run's dates.
+
+Release 1.1's hand-off of run 030 is still made by ``make -j3 release-1-1``.
 
 Release 1.0's hand-off (run 026, commit 3f385f3) is still made by ``make -j3 release-1-0``, and the same rules
 build 1.0's databases byte for byte (run 030 did so on its way to 1.1: sha256 e4d5d0f014df for the partition and
@@ -335,6 +424,43 @@ slow, after the leaves of their tree were sized down to their loads:
      - +0.003
      - −0.002
      - −0.004
+
+Release 1.2 keeps the same rule. Its means, from the latency table of run 038's hand-off, less release 1.0's
+(run 026; 1.0's figure taken as 1.1's mean of run 030 less the difference above):
+
+.. list-table:: Mean insertion delay of release 1.2 and its difference from release 1.0 (runs 038 and 026, ns)
+   :header-rows: 1
+
+   * - clock, sinks
+     - slow
+     - typ
+     - fast
+   * - ``clk``, top registers
+     - 3.067 (+0.036)
+     - 1.957 (+0.010)
+     - 1.354 (−0.005)
+   * - ``clk``, average memories
+     - 1.997 (+0.015)
+     - 1.268 (+0.013)
+     - 0.886 (+0.013)
+   * - ``clk``, partitions' ``clk`` pins
+     - 1.108 (−0.005)
+     - 0.754 (−0.005)
+     - 0.548 (−0.005)
+   * - ``clk`` of the partition alone, registers
+     - 1.550 (+0.071)
+     - 1.001 (+0.048)
+     - 0.691 (+0.036)
+   * - ``clk`` of the partition alone, memories
+     - 1.623 (+0.019)
+     - 1.030 (+0.011)
+     - 0.708 (+0.005)
+   * - ``apb_clk``, top registers
+     - 0.415 (−0.001)
+     - 0.261 (−0.005)
+     - 0.177 (−0.007)
+
+The 1.2 partition's ``clk`` port net is 166.7 fF (run 035), routed again with the trunk rule.
 
 The average memories are clocked about 1 ns before the top's registers at slow, which gives their read paths time
 and their inputs hold (run 016 record). The partition alone was measured with the SDC's ``sg13g2_buf_8`` driving its
@@ -828,16 +954,15 @@ enables are held low. The memories are not tested by scan, and their BIST inputs
 The 21 chains hold all 11,876 flops. Shift is timed at 40 ns in the shift SDCs. Capture runs at the functional
 clocks with ``scan_mode`` high, and no capture mode is constrained.
 
-ECO resources (release 1.2, in development)
--------------------------------------------
+ECO resources (release 1.2)
+---------------------------
 
 Release 1.2 adds spare cells and decaps to each level, so that a later logic fix can be made in metal alone. Its
 databases are built by ``make part-eco`` and ``make top-eco`` on the 1.1 databases, each in two passes: the first
 lists the endpoints whose hold at fast fell below 1.1's, because the clock trunks routed again with their rule come
-out heavier, and the second places a delay cell before each of them ahead of its one detailed route. The
-development build of both levels gives SIGNOFF PASS with setup and hold inside 10 ps of 1.1 (run 035). The 1.2
-hand-off with the spare lists was collected and checked only on the one-pass databases of runs 032 and 033 (run
-034), and no release run has made 1.2, so its views are not delivered. The figures below are those of the development build.
+out heavier, and the second places a delay cell before each of them ahead of its one detailed route. Both levels
+give SIGNOFF PASS with setup and hold inside 10 ps of 1.1 in release run 038, whose databases are those of the
+development build of runs 035 and 037 byte for byte. The figures below are those of run 038.
 
 .. list-table:: Spare groups
    :header-rows: 1
@@ -874,8 +999,8 @@ orientation), which the 1.2 hand-off carries as spares/LEVEL.tsv.
 - Hold cells: 15 ``sg13g2_dlygate4sd1_1`` in the partition (11 on scan inputs, 4 on memory address inputs) and 8
   at the top (``u_merger.mem_data``), named ``eco_hold_*`` with a number appended, within 23 um of their pins.
   They are ordinary cells of the level and no spares.
-- Decaps (``sg13g2_decap_8`` and ``sg13g2_decap_4``) fill every gap of four sites or more: 16,592 and 3,269 in the
-  partition (89.4% of its free row area), 135,342 and 4,540 in the top (91.8%). Plain filler takes the rest. The trial of run 031 found no DRC marker
+- Decaps (``sg13g2_decap_8`` and ``sg13g2_decap_4``) fill every gap of four sites or more: 16,571 and 3,273 in the
+  partition (89.4% of its free row area), 135,333 and 4,540 in the top (91.8%). Plain filler takes the rest. The trial of run 031 found no DRC marker
   with decaps beside any cell of either level.
 
 Not checked

@@ -514,6 +514,15 @@ with each corner in a session of its own. Cell area leaves out the macros and th
      - 0
      - 0 (sign-off)
      -
+   * - 038
+     - both
+     - make release-1-2 of dfb0b24 from an empty folder, no stop, lock compared: 1.0, 1.1 and 1.2 databases byte for byte, both 1.2 sign-offs SIGNOFF PASS with --record and --release, own checks, hand-off and reference pass; release 1.2
+     - +0.107 / +0.119
+     - 0
+     - +0.114 / +0.083 (fast)
+     - 0
+     - 0 (sign-off)
+     -
 
 Records: ``001-first-synthesis.rst``, ``002-test-inputs-at-placement.rst``, ``003-top-port-buffers.rst``,
 ``004-placed-levels.rst``, ``008-outline-at-rtl-freeze.rst``, ``009-partition-congestion.rst``,
@@ -527,7 +536,8 @@ Records: ``001-first-synthesis.rst``, ``002-test-inputs-at-placement.rst``, ``00
 ``028-partition-power-recovery.rst``, ``029-top-power-recovery.rst``, ``030-release-1.1-run-of-c67c19e.rst``,
 ``031-decap-trial.rst``, ``032-partition-eco-resources.rst``, ``033-top-eco-resources-trials.rst``,
 ``034-release-1.2-band-goals-checks-and-hand-off.rst``, ``035-hold-cells-ahead-of-the-eco-route.rst``,
-``036-release-1.2-run-of-c865621.rst`` and ``037-release-1.2-checks-and-hand-off-of-the-two-pass-levels.rst``.
+``036-release-1.2-run-of-c865621.rst``, ``037-release-1.2-checks-and-hand-off-of-the-two-pass-levels.rst`` and
+``038-release-1.2-run-of-dfb0b24.rst``.
 Records 005, 006 and
 007 cover the scan and unknown-output checks, the flat timing and TopMetal2 checks, and the channel-table size. The
 placed levels are in ``fld_part-place.png`` and ``quorn_fld-place.png``, with cells in blue, macros in grey, and the

@@ -32,18 +32,18 @@ fld_part_1_1,wire_length_um,1.19595e+06
 fld_part_1_2,bench_cycles,14650
 fld_part_1_2,bench_sample_rate_msps,460
 fld_part_1_2,bench_window_cycles,8704
-fld_part_1_2,cell_area_um2,342259
+fld_part_1_2,cell_area_um2,342477
 fld_part_1_2,core_area_um2,1.25116e+06
 fld_part_1_2,die_area_um2,1.25227e+06
 fld_part_1_2,excepted_endpoints,0
 fld_part_1_2,exceptions,4
-fld_part_1_2,hold_slack_ns,0.100631
+fld_part_1_2,hold_slack_ns,0.114146
 fld_part_1_2,period_ns,8.695
-fld_part_1_2,power_mw,24.1633
-fld_part_1_2,setup_slack_ns,0.106922
+fld_part_1_2,power_mw,24.1695
+fld_part_1_2,setup_slack_ns,0.106534
 fld_part_1_2,synth_cells,18292
 fld_part_1_2,timed_endpoints,9116
-fld_part_1_2,wire_length_um,1.19943e+06
+fld_part_1_2,wire_length_um,1.1996e+06
 quorn_fld,bench_cycles,14650
 quorn_fld,bench_sample_rate_msps,460
 quorn_fld,bench_window_cycles,8704
@@ -79,16 +79,16 @@ quorn_fld_1_1,wire_length_um,2.83868e+06
 quorn_fld_1_2,bench_cycles,14650
 quorn_fld_1_2,bench_sample_rate_msps,460
 quorn_fld_1_2,bench_window_cycles,8704
-quorn_fld_1_2,cell_area_um2,509542
+quorn_fld_1_2,cell_area_um2,509658
 quorn_fld_1_2,core_area_um2,7.94977e+06
 quorn_fld_1_2,die_area_um2,8.17285e+06
 quorn_fld_1_2,excepted_endpoints,318
 quorn_fld_1_2,exceptions,14
-quorn_fld_1_2,hold_slack_ns,0.063511
+quorn_fld_1_2,hold_slack_ns,0.083464
 quorn_fld_1_2,max_delays_ns,66.085
 quorn_fld_1_2,period_ns,8.695
-quorn_fld_1_2,power_mw,135.587
-quorn_fld_1_2,setup_slack_ns,0.11945
+quorn_fld_1_2,power_mw,135.612
+quorn_fld_1_2,setup_slack_ns,0.119353
 quorn_fld_1_2,synth_cells,14017
 quorn_fld_1_2,timed_endpoints,20348
-quorn_fld_1_2,wire_length_um,2.84395e+06
+quorn_fld_1_2,wire_length_um,2.84399e+06

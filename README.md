@@ -11,20 +11,54 @@ spectrometer's 288-bit bus through two register stages.
 
 ## Status
 
-**Release 1.2 is in development and not released.** It adds ECO resources to each level's signed-off 1.1
-database as a scripted stage (flow/eco_resources.tcl, `make part-eco` and `make top-eco`, configurations
-signoff/fld_part_1_2.toml and signoff/quorn_fld_1_2.toml): spare gate and flop groups on a regular grid with their
-tie cells, decaps in every gap of four sites or more, the clock trunks' spacing rule restored and routed, and delay
-cells placed ahead of the one detailed route where the heavier trunks took hold below 1.1's. The decap trial of run
-031 found no M1.b marker with decaps in every gap of either 1.1 level, so the statement that kept them out of 1.0
-and 1.1 is not reproduced. At this commit the development build gives SIGNOFF PASS at both 1.2 levels with every
-setup and hold slack inside 10 ps of 1.1 (run 035: partition +0.107 / +0.114 ns, 24.169 mW; top +0.119 / +0.083 ns,
-135.61 mW). The release run 036, of the earlier candidate c865621 without the delay cells, built releases 1.0 and 1.1
-again byte for byte from an empty folder without a stop, but its 1.2 sign-offs were open on hold and make stopped
-before the release bars and the hand-off. The open items of 1.2 are listed under Open items below. Releases 1.1 and
-1.0 stand as described next, and `make release` still runs release 1.1.
+**Release 1.2 is commit dfb0b24**, signed off at both levels. Run 038, `make -j3 release-1-2` of that commit (the
+target that `make -j3 release` names since commit b67b86b) from a fresh clone into an empty build folder with the lock beside the checkout, went through without a
+stop or a resume: it built the 1.0 and 1.1 databases again byte for byte, ran the ECO stage on each level's 1.1
+database, and gave `SIGNOFF PASS` for both 1.2 configurations (signoff/fld_part_1_2.toml and
+signoff/quorn_fld_1_2.toml) with `--record` (30 and 31 checks) and again with `--release`
+(31 and 32 checks), each comparing the lock. Every own check passed on the 1.2 databases, the
+hand-off with the spare lists was collected from them and passed its SDC and timing checks, and the sky130
+reference netlist passed its bench runs (runs/038-release-1.2-run-of-dfb0b24.rst). The figures of 1.2 below
+come from run 038 unless a row names another.
 
-**Release 1.1 is commit c67c19e**, signed off at both levels. Run 030, `make -j3 release` from a clean checkout
+Release 1.2 is a drop-in replacement of release 1.1 that is ready for a metal-only change. It is a scripted ECO
+stage on each level's signed-off 1.1 database (flow/eco_resources.tcl, `make part-eco` and `make top-eco`):
+spare gate and flop groups on a regular grid with their tie cells, decaps in every gap of four sites or more, the
+clock trunks' double-spacing rule restored on the nets that had it in 1.0 and routed, and delay cells placed ahead
+of the one detailed route where the heavier trunks took hold below 1.1's (a first pass lists those endpoints).
+Sign-off's frozen check holds ports, pins, pin order, outline, logic and placement to 1.1, and no 1.1 cell moved.
+The integration notes, section ECO resources, give the spares, ties and layers for a metal-only fix.
+
+| Release 1.2 target | Goal | Release 1.1 (run 030) | Release 1.2 (run 038) |
+|---|---|---|---|
+| spare cells | 1 to 3% of the level's cells, no cell over 300 um from a group | none | partition 364 in 14 groups (1.53%, 248 um at most), top 743 in 33 groups (2.81%, 287 um at most) |
+| decaps | every gap of four sites or more, DRC clean | none | partition 16,571 `decap_8` and 3,273 `decap_4` (89.4% of the free row area), top 135,333 and 4,540 (91.8%); DRC passes at both levels |
+| clock trunks with the double-spacing rule | every net ruled in 1.0, routed with it | none (rule taken off in 1.1) | the same 42 and 102 nets as 1.0, each routed with `clock_trunk` (`make check-trunk-rule`) |
+| partition `clk` port net | near 1.0's 157 fF | 190 fF | 166.7 fF (run 035) |
+| longest router iteration of the ECO route | 10 minutes | | partition 2 min 23 s, top 7 min 49 s |
+| partition setup / hold | within 10 ps of 1.1 | +0.114 / +0.115 ns | +0.107 / +0.114 ns |
+| top setup / hold | within 10 ps of 1.1 | +0.112 / +0.083 ns | +0.119 / +0.083 ns |
+| partition power on the workload at typical | at most 24.2 mW | 24.16 mW | 24.17 mW (24.169; spares 0.05 uW, decaps 14.4 uW, run 034) |
+| top power with its four partitions | at most 137.8 mW | 135.47 mW | 135.61 mW |
+| mean clock arrival at slow, typ, fast | within 0.10 ns of 1.0 | registers: partition 1.552, 0.994, 0.680 ns; top 3.065, 1.954, 1.350 ns | partition 1.550, 1.001, 0.691 ns (+0.071 at most); top 3.067, 1.957, 1.354 ns (+0.036 at most); memories and partition `clk` pins +0.019 ns at most (integration notes, section Clocks) |
+| clock slew at typical | 150 ps | 123 ps, 79 ps | 123 ps, 79 ps |
+| IR drop per rail | 1.5% | 0.036% / 0.033%, 0.049% / 0.053% | 0.034% / 0.031% (partition VSS / VDD), 0.049% / 0.100% (top) |
+| frozen against 1.1 | ports, pins, pin order, outline, logic, placement unchanged | | pass at both levels; only the spare flops (`spare_*_sdfrbpq_1_*`) excepted, as added registers tied off |
+| own checks on the 1.2 levels | all pass | all pass | all pass (scan shift: 28 and 58 spare flops tied off and on no chain) |
+| hand-off SDCs against sign-off | within 5 ps per port group | 0.006 ps | 0.003 ps, 162 figures |
+| hand-off timing models against the routed levels | within 50 ps (own bound) | 0.040 ns | 0.039 ns (partition, slow) |
+| hand-off spare lists | in the hand-off | | spares/fld_part.tsv and spares/quorn_fld.tsv |
+
+The 1.2 levels with the spare groups framed in red and the decaps in green, and a close view of one spare group in
+each (drawn by scripts/eco_image.py from the databases of run 037, which run 038 built again byte for byte):
+
+![Partition, release 1.2, spare groups and decaps](runs/fld_part-1.2-spares-decaps.png)
+
+![Top, release 1.2, spare groups and decaps](runs/quorn_fld-1.2-spares-decaps.png)
+
+![A spare group of the partition](runs/fld_part-1.2-spare-group.png) ![A spare group of the top](runs/quorn_fld-1.2-spare-group.png)
+
+**Release 1.1 is commit c67c19e**, the previous release, signed off at both levels. Run 030, `make -j3 release` from a clean checkout
 into an empty build folder, built release 1.0's databases again byte for byte, ran the power recovery stage on each
 level, and gave `SIGNOFF PASS` for both 1.1 configurations (signoff/fld_part_1_1.toml and
 signoff/quorn_fld_1_1.toml) with `--record` (29 and 31 checks) and again with `--release` (31 and 32 checks).
@@ -34,7 +68,7 @@ after 65 minutes, when a final report read a SPEF file that a timing view was wr
 orders the two rules, and the run was resumed at that commit in the same build folder, where make redid no
 finished stage (runs/030-release-1.1-run-of-c67c19e.rst). The partition's `--record` sign-off ran without the lock
 beside the checkout and reports it as not applicable; its `--release` sign-off and both of the top's compared it.
-The figures below come from run 030 unless a row names another.
+The figures of 1.1 and 1.0 below come from runs 030 and 026 unless a row names another; `make -j3 release-1-1` is release 1.1's release run.
 
 Release 1.1 is a drop-in replacement of release 1.0 at lower power. It is a scripted ECO stage on each level's
 signed-off 1.0 database (flow/recover.tcl, `make part-recover` and `make top-recover`): the clock trees' dummy loads
@@ -97,14 +131,8 @@ unchanged. The partition's goal is met by 0.04 mW.
 
 Open items:
 
-- Release 1.2 has no release run of the current stage yet. Run 036 (commit c865621) went through from an empty
-  folder without a stop and rebuilt every 1.0, 1.1 and 1.2 database byte for byte, but its 1.2 sign-offs were
-  SIGNOFF OPEN on the hold goals of that candidate (partition +0.101 ns, top +0.064 ns), and the summary of the
-  sign-off target stopped make before the release bars and the hand-off. Since commit dfb0b24 a failed step is
-  recorded and the rest of the release runs, and only the summary at the end fails. On the two-pass databases of
-  run 035 every own check and the hand-off with spare lists and its checks pass in the development build (run 037);
-  their `--record` and `--release` sign-offs have not run. The partition's `clk` port net is 166.7 fF (1.0: 157,
-  1.1: 190), and the partition's power goal is met by 0.031 mW.
+- Release 1.2: the partition's `clk` port net is 166.7 fF against 1.0's 157 fF (1.1: 190 fF), with the trunk rule
+  back on every ruled net; the partition's power goal is met by 0.031 mW (24.169 mW).
 - Mutants: the full-counter test (`make check-counter-full`) is a bench of its own, so sign-off's mutant check
   still counts that mutant as a survivor (the bars pass).
 - The flow's extraction is OpenROAD's with the kit's nominal rules, scaled as `signoff` scales it; no other
@@ -113,9 +141,9 @@ Open items:
   is left to the chip.
 - No chip-level run has used the hand-off views (integration notes, section Not checked).
 - Release 1.1's run 030 was resumed once in its build folder after the make rules' fault, and the partition's
-  `--record` sign-off in it did not compare the lock. Run 036 (commit c865621) built the same 1.0 and 1.1 databases
-  again from an empty folder without a stop, with the lock compared by every sign-off; it did not run the 1.1
-  sign-offs or the 1.1 hand-off.
+  `--record` sign-off in it did not compare the lock. Runs 036 and 038 built the same 1.0 and 1.1 databases again
+  from an empty folder without a stop, with the lock compared by every sign-off; they did not run the 1.1 sign-offs
+  or the 1.1 hand-off.
 - Release 1.1: the partition's power goal is met by only 0.04 mW. Data cells and the top's long-net repeaters were
   not sized down (`repair_timing -recover_power` crashed on the 1.0 partition, run 027). The delay chains are tuned
   at slow only, so they end up to 0.057 ns early at fast, which the recovery's hold repair takes back. The
@@ -162,7 +190,12 @@ KLayout, SymbiYosys with Yices (the mutant proofs), Python 3 with NumPy, and the
 | `make -j3 release-1-0` | the release run of release 1.0: `make signoff`, then `signoff run --release` on both levels, the top's views and the hand-off with its timing check and clock latency, and the sky130 reference with its bench runs and the port table; fails unless every step passes (run 026, as `make -j3 release` of commit 3f385f3: every step passes) |
 | `make part-recover`, `make top-recover` | release 1.1: the power recovery stage on each level's signed-off 1.0 database, in build/flow/LEVEL_1_1 (the top on the recovered partition's views) |
 | `make -j2 signoff-1-1` | both recovered levels, `signoff run --record` on signoff/fld_part_1_1.toml and signoff/quorn_fld_1_1.toml, then every own check on the recovered levels |
-| `make -j3 release` | the release run of release 1.1: the 1.0 databases, `make signoff-1-1`, then `signoff run --release` on both 1.1 configurations side by side, the hand-off of the recovered levels with its checks (`make release-1-1-handoff`, into build/handoff_1_1), and the sky130 reference with its bench runs and the port table; fails unless every step passes (run 030, from a clean checkout of c67c19e, resumed once: every step passes) |
+| `make -j3 release-1-1` | the release run of release 1.1: the 1.0 databases, `make signoff-1-1`, then `signoff run --release` on both 1.1 configurations side by side, the hand-off of the recovered levels with its checks (`make release-1-1-handoff`, into build/handoff_1_1), and the sky130 reference with its bench runs and the port table; fails unless every step passes (run 030, from a clean checkout of c67c19e, resumed once: every step passes) |
+| `make part-eco`, `make top-eco` | release 1.2: spare groups, decaps, the trunk rule and hold cells on each level's signed-off 1.1 database, in two passes, in build/flow/LEVEL_1_2 |
+| `make check-trunk-rule`, `make decap-trial` | the ruled clock nets of 1.0 against the 1.2 databases; decaps in every gap of both 1.1 levels through the kit's DRC deck |
+| `make part-eco-image`, `make top-eco-image` | pictures of a 1.2 level with its spare groups and decaps marked, and a close view of one spare group |
+| `make -j2 signoff-1-2` | both 1.2 levels, `signoff run --record` on signoff/fld_part_1_2.toml and signoff/quorn_fld_1_2.toml, then every own check and the trunk rule check on the 1.2 levels |
+| `make -j3 release` (`release-1-2`) | the release run of release 1.2: the 1.0 and 1.1 databases, `make signoff-1-2`, `signoff run --release` on both 1.2 configurations, the hand-off of the 1.2 levels with their spare lists and its checks (into build/handoff_1_2), and the sky130 reference with its bench runs and the port table; a failed step is recorded and the rest runs, and the summary fails unless every step passes (run 038, from a clean checkout of dfb0b24: every step passes) |
 | `python3 scripts/power_breakdown.py build/signoff/LEVEL/power/instances.tsv` | a level's sign-off power by kind of cell and by master |
 | `make check-floorplan-part`, `make check-floorplan-top` | floorplan and scan targets of a placed level |
 | `make check-scan`, `make check-x` | scan shift through every chain, four-state run of the RTL |
