@@ -253,6 +253,29 @@ sign-off did.
 The pins differ from release 1.0's because the recovery moved the registers' arrivals, and sign-off names the
 register nearest the new mean. The budgets themselves did not change.
 
+Release 1.2's SDCs (hand-off of run 038) name other registers again, since the ECO moved the mean arrivals by up to 11 ps
+and the register nearest the mean changed; the budgets are the same:
+
+.. list-table:: Reference pins of release 1.2's delivered SDCs, the same in both modes (hand-off of run 038)
+   :header-rows: 1
+
+   * - level, clock
+     - slow
+     - typ
+     - fast
+   * - partition, ``clk``
+     - ``u_bank1.u_lane_i.history2[7]$_DFF_P_/CLK``, 1.550 ns
+     - ``u_bank0.u_lane_u.history2[7]$_DFF_P_/CLK``, 1.001 ns
+     - ``u_bank0.u_lane_u.sum[13]$_SDFF_PN0_/CLK``, 0.691 ns
+   * - top, ``clk``
+     - ``u_merger.average[19]$_DFF_P_/CLK``, 3.067 ns
+     - ``u_framer.u_fifo.g_entry[10].entry[64]$_DFF_P_/CLK``, 1.957 ns
+     - ``u_framer.u_fifo.g_entry[8].entry[38]$_DFF_P_/CLK``, 1.354 ns
+   * - top, ``apb_clk``
+     - ``u_apb_front.hold_wdata[11]$_DFFE_PP_/CLK``, 0.415 ns
+     - ``u_apb_front.apb_pready$_DFF_PN0_/CLK``, 0.261 ns
+     - ``u_apb_front.hold_wdata[5]$_DFFE_PP_/CLK``, 0.177 ns
+
 Everything else in a file is the constraint file as sign-off read it, comments included: clocks, uncertainty,
 derates, case analysis, the bounds between the clocks, drivers and loads. Ports and clocks are named one by one, and
 a whole bus as ``BUS[*]``. The partition's SDCs and the top's functional SDC leave their drivers out only in the
