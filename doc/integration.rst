@@ -940,12 +940,14 @@ Rules for software and the dedisperser
 --------------------------------------
 
 - After a core reset and at every start, the dedisperser must restart all four sample streams at the first sample
-  of channel 0 of one time block, and a start must be made while every stream is paused before that sample.
-  Nothing on the sample port identifies a time block, so streams restarted otherwise can leave the sub-bands one
-  time block apart (interface specification, sections Run control and Resets).
+  of channel 0 of one time block, and a start must be made while every stream is paused before that sample. The
+  streams stay paused until STATUS.RUNNING reads 1. Nothing on the sample port identifies a time block, so streams
+  restarted otherwise can leave the sub-bands one time block apart (interface specification, sections Run control
+  and Resets).
 - A commit that must apply at a known time block is written while the sample streams pause, because the first block
   that uses it is the next one that the predictor issues.
-- Each sample group's ready comes from a flop, and the block takes two samples after ``smp_ready`` falls.
+- Each sample group's ready comes from a flop, and a sample moves only at an edge at which ``smp_valid`` and
+  ``smp_ready`` are both high.
 
 Test
 ----

@@ -317,8 +317,9 @@ Profile frames
 --------------
 
 Frames leave on the profile port, a valid/ready stream of 64-bit beats. ``prof_data``, ``prof_first`` and
-``prof_last`` are stable while ``prof_valid`` is high and ``prof_ready`` low. ``prof_first`` is high on the header
-and ``prof_last`` on the final beat of each frame, and on no other beat.
+``prof_last`` are stable while ``prof_valid`` is high and ``prof_ready`` low, and ``prof_valid`` stays high until its
+beat is taken. ``prof_first`` is high on the header and ``prof_last`` on the final beat of each frame, and on no other
+beat.
 
 Rotation frame
 ~~~~~~~~~~~~~~
@@ -392,9 +393,10 @@ Frame order
   it.
 - A pending average frame starts only when no rotation frame is in progress, and only if a rotation frame has been
   sent since the last average frame of the run. The first average frame of a run needs no rotation frame before it.
-- When a rotation is ready to drain and an average frame is pending at the same time, the rotation frame goes
-  first, and the pending average frame follows it before any further rotation frame. A stalled run, in which a
-  rotation is always ready, therefore still sends its average frames.
+- A request that is pending when a rotation's drain ends is sent right after that rotation frame, ahead of a ready
+  rotation. Otherwise, when a rotation is ready to drain and an average frame is pending at the same time, the
+  rotation frame goes first, and the pending average frame follows it before any further rotation frame. A stalled
+  run, in which a rotation is always ready, therefore still sends its average frames.
 - An average frame carries the average as it stands when the frame starts, so it includes every rotation whose
   rotation frame came before it.
 
@@ -511,7 +513,10 @@ until a start or a commit copies them into the active settings.
 
 - Start: writing CTRL with RUN = 1 while RUN is 0. All staged values become active, START_PHASE included.
 - Commit: writing CTRL with COMMIT = 1 while RUN is 1. DPHI, SHIFT, WEIGHT and the block increment become active,
-  and START_PHASE is not used, so the phase continues. A commit with RUN = 0 has no effect.
+  and START_PHASE is not used, so the phase continues.
+
+RUN in these rules is its value before the write, so COMMIT = 1 with RUN = 0 written while running commits and
+stops. A commit written while RUN is 0 has no effect.
 
 After a commit, the next seed entry that the predictor issues is the first to carry the new DPHI and SHIFT. Its
 phase is the previous entry's phase plus the old block increment, and the new increment first moves the entry
@@ -528,8 +533,9 @@ Channel table
 A write to TAB_WRITE sends the values of TAB_COSSIN and TAB_OFFSET to the entry of the given channel in every
 partition whose mask bit is set. A channel of ``CHANS`` or more is ignored. The entry is read when the first sample
 of a channel block of that channel is processed, and the whole block uses those values. A write therefore takes
-effect at that channel's next channel block, and a write in the same cycle as that first sample is not yet seen by
-it. The table resets to zero.
+effect at that channel's next channel block. A first sample that does not wait is processed at the edge after its
+transfer, and one held up by a wait for a seed entry or a swap once the wait is over. A write is seen by the block
+when its ``cfg_valid`` is high before the edge at which that first sample is processed. The table resets to zero.
 
 Run control
 -----------
@@ -537,7 +543,8 @@ Run control
 A start, written as RUN = 1 while RUN is 0, performs these steps in order.
 
 1. A rotation or average frame in progress is finished. A pending average request is discarded, except one
-   written in the same CTRL write as the start, which is kept for the new run.
+   written in the same CTRL write as the start, which is kept for the new run. The frame's last beats can still
+   leave the port after STATUS.RUNNING is set, ahead of the new run's frames.
 2. Each partition discards its seed entries, clears both banks and restarts its channel tracking, with
    ``smp_ready`` low. Samples that it has accepted but not yet processed are discarded and not counted. The top clears the running average. This takes 512 cycles plus a few cycles of latency.
 3. The counters ROT_COUNT, AVG_COUNT and BLOCK_COUNT return to zero, P is loaded, and the predictor starts issuing
@@ -546,14 +553,17 @@ A start, written as RUN = 1 while RUN is 0, performs these steps in order.
 Rotation 0 of the run therefore holds only samples taken after the start, and the first rotation loads the average
 directly.
 
-Writing RUN = 0 stops the issue of seed entries and clears STATUS.RUNNING. A pending average request stays
-pending. Entries already issued (at most two in
-each partition) are still used when their blocks arrive, and a rotation that ends in them is drained and sent. The
-partial rotation that remains is discarded at the next start.
+Writing RUN = 0 stops the issue of seed entries and clears STATUS.RUNNING. A pending average request stays pending.
+Entries already issued (at most two in each partition) are still used when their blocks arrive, and a rotation that
+ends in them is drained and sent. The partial rotation that remains is discarded at the next start. After RUN = 0 a
+stream can stop inside a time block that has no entry. The next start discards what the partition accepted of that
+block, and the stream restarts at the first sample of channel 0 of one time block. RUN = 0 written during a start's
+clear lets the clear finish with the counters at zero, and no entry is issued.
 
-A start must be made while every group's stream is paused before the first sample of channel 0 of one time block,
-and the dedisperser must restart all four streams at that sample. Nothing on the sample port identifies a time
-block, so a start made otherwise can leave the sub-bands one time block apart.
+A start must be made while every group's stream is paused before the first sample of channel 0 of one time block, and
+the dedisperser must restart all four streams at that sample. The streams stay paused until STATUS.RUNNING reads 1.
+Nothing on the sample port identifies a time block, so a start made otherwise can leave the sub-bands one time block
+apart.
 
 Resets
 ------
@@ -660,7 +670,7 @@ partition pins and in the top, so each crossing of the boundary adds two cycles.
    * - ``sts_ready``
      - out
      - 1
-     - level, high when the clear after a reset or a start is done
+     - level, high when the clear after a reset or a start is done; it rises one edge before ``smp_ready``
    * - ``sts_pop``
      - out
      - 1
@@ -697,7 +707,7 @@ Where requests meet
    * - table write to the channel in use
      - the block in progress keeps the values read at its first sample; the next block of that channel uses the new
        ones
-   * - table write in the cycle of that channel's first sample
+   * - table write with ``cfg_valid`` high at the edge at which the channel's first sample is processed, or later
      - the block uses the old values
    * - run of samples into one bin, or bins repeating every 2 or 3 samples
      - exact saturating sums at one sample a cycle
@@ -713,9 +723,9 @@ Where requests meet
      - merged
    * - average request during an average frame, or after one with no rotation frame since
      - pending until a rotation frame has been sent
-   * - average request before the first rotation of a run
+   * - average request before the first rotation of a run, or before the first start after a core reset
      - average frame of zeros with AVG_COUNT 0
-   * - drain ready while an average frame is pending
+   * - drain ready while an average frame is pending that was requested after the last drain ended
      - rotation frame first, then the average frame, before any further rotation frame
    * - commit during a run
      - the first entry issued after it uses the new DPHI and SHIFT, and the phase continues
